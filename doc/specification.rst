@@ -1,0 +1,138 @@
+BISHA-KSG specification
+=======================
+
+BISHA-KSG checks every order of one client port group against the kill switches of its firm, desk, account, symbol and session, and
+cancels the live orders under a node once that node is killed. The gateway chip carries four copies. Each is one flat block,
+``bisha_ksg``, in ASAP7 at 1.03125 GHz (969.697 ps), the 25GbE lane rate divided by 25, with 14 SRAM macros and about 50,000 placed
+instances. It abuts the session crossbar on its south edge. What is seen at its ports and registers is specified in
+:doc:`interface`; this page describes how the block does it.
+
+.. contents::
+   :local:
+
+Operation
+---------
+
+An order enters as a 128-bit record, is checked in a fixed five-cycle pipeline, and leaves with its verdict. An accepted order is
+written into the live-order table: eight single-port banks of 256 words, one 64-bit entry per order, so that order handle *h* lives in
+bank *h*\ [2:0], row *h*\ [10:3]. Two bits of state and the order's exchange port are kept for every handle in flops.
+
+A kill command names a node at one of five levels. The kill manager sets the node's flag, acknowledges, and queues a sweep record. The
+sweeper reads row 0 to row 255 of all eight banks in lockstep and compares each live entry against up to ``KILL_SLOTS`` queued kills.
+Matches are written, one word per row and exchange port, into four cancel queues. An emitter per exchange port turns each word into
+cancels in ascending handle order, as credits allow. Retires from the exchanges free handles on four ports.
+
+Flags for desks (256), firms (64) and sessions (256) are flops. Account kill flags live in the account table with the account's desk
+and firm, 16 accounts of 16 bits in each word of one 256x256 macro. Symbol kill flags are 256 to a word of one 64x256 macro.
+
+Units and their interfaces
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - module
+     - group
+     - job
+   * - ``ksg_verdict``
+     - 0
+     - the verdict pipeline, account and symbol reads, field select, flag lookups, race check, handle check
+   * - ``ksg_flags``
+     - 0
+     - desk, firm and session flag flops and their read multiplexers
+   * - ``ksg_kill_manager``
+     - 3
+     - kill commands, flag updates (read-modify-write of account and symbol words), acknowledgements, sweep records, release marks,
+       account writes from the ring, table initialization
+   * - ``ksg_live_table``
+     - 1, 2
+     - eight banks behind four-entry write buffers, handle states and ports, four retire ports
+   * - ``ksg_sweeper``
+     - 2
+     - pass control, ``KILL_SLOTS`` slots, 8 x ``KILL_SLOTS`` entry comparators, the route of matches to four queues, rescans
+   * - ``ksg_cancel_port`` (x4)
+     - 3
+     - cancel queue control and emitter, credits
+   * - ``ksg_ring_node``
+     - 3 (ring)
+     - frames, configuration registers, the ring side of account writes and counter snapshots
+   * - ``ksg_counters``
+     - 3
+     - event counters and the core side of counter snapshots
+   * - ``ksg_mbist``
+     - 3
+     - March test of all 14 macros in parallel
+   * - ``ksg_tap``
+     - TCK
+     - IEEE 1149.1 TAP with BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS
+   * - ``ksg_sram_bank``, ``ksg_sram_account``, ``ksg_sram_symbol``, ``ksg_sram_queue``
+     - by user
+     - a macro with its BIST multiplexer and test-mode disable
+   * - ``ksg_clock_gate``, ``ksg_clock_mux``, ``ksg_clock_delay``, ``ksg_sync``, ``ksg_reset_sync``
+     -
+     - kit cells for clocks and synchronizers
+
+Every unit takes an active-high synchronous reset. The top gives the functional units ``rst_core`` or'ed with ``bist_busy``, so that a
+BIST run leaves them as after reset; only ``ksg_mbist`` sees ``rst_core`` alone.
+
+The signals between the verdict pipeline and the live table, all on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - signal
+     - from
+     - meaning
+   * - ``acc_valid``, ``acc_handle[10:0]``, ``acc_entry[63:0]``
+     - verdict
+     - registered, aligned with ``ord_out_*``: an accepted order; the live table marks the handle LIVE and buffers the entry at the
+       edge that ends this cycle
+   * - ``chk_handle[10:0]``
+     - verdict
+     - the handle of the order two cycles before its verdict register
+   * - ``chk_busy``
+     - live table
+     - registered: in the cycle after ``chk_handle``, whether that handle is not FREE in the state that the ending edge of the
+       ``chk_handle`` cycle produced (retires and acceptances of that edge included). The verdict adds the order in its output register.
+   * - ``inflight_valid[3:0]``, ``inflight_bank[11:0]``
+     - verdict
+     - for each of the four pipeline stages ahead of the output register, a valid order and its bank (handle bits 2:0)
+   * - ``wbuf_throttle``
+     - live table
+     - some bank's buffered entries plus orders in flight to it could overflow its buffer: ready falls at the next edge
+
+The signals between the kill manager and the sweeper:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - signal
+     - from
+     - meaning
+   * - ``kq_count[4:0]``
+     - kill manager
+     - sweep records queued and not yet taken by a pass
+   * - ``kq_level``, ``kq_node`` (``KILL_SLOTS`` x 3 and 14 bits)
+     - kill manager
+     - the oldest queued records, oldest in slot 0; slots at and above ``kq_count`` are don't-care
+   * - ``sw_take``
+     - sweeper
+     - one-cycle pulse: a pass starts with the first min(``kq_count``, ``KILL_SLOTS``) queued records, which are then running
+   * - ``sw_pass_done``
+     - sweeper
+     - one-cycle pulse: the running pass has ended and all its records end
+
+The account and symbol macros are driven by ``ksg_verdict``, which passes the kill manager's requests through while the kill manager
+holds the table (``km_acct_*``, ``km_sym_*``, ``hold_orders``).
+
+Account writes from the ring reach the kill manager as a one-cycle pulse ``cfg_acct_valid`` with ``cfg_acct_index[11:0]``,
+``cfg_acct_desk[7:0]`` and ``cfg_acct_firm[5:0]``, and are answered by a pulse ``cfg_acct_done``. ``init_done`` from the kill manager
+tells that the tables have been cleared after reset; it is the ring's STATUS bit 0 after synchronization.
+
+Event pulses for the counters come from the unit that sees the event: ``ev_order``, ``ev_accept``, ``ev_reject`` (verdict),
+``ev_kill``, ``ev_release``, ``ev_drop`` (kill manager), ``ev_cancel[3:0]``, ``ev_stale[3:0]``, ``ev_queue_full[3:0]`` (cancel ports
+and sweeper), ``ev_retire[2:0]`` and ``ev_spurious[2:0]`` (counts of 0 to 4, live table), ``ev_pass`` (sweeper) and ``ev_flush``
+(live table).
