@@ -338,7 +338,10 @@ Cancel rules
 
 * A cancel is sent only for an OWED handle, on the exchange port stored with that handle's order, and the handle then moves to SENT.
   Each matched order gets at most one cancel, and exactly one if it is not retired before the cancel leaves.
-* The cancels of one port that come from one pass leave in ascending handle order.
+* The cancels of one port that come from one pass leave in ascending handle order. One case is exempt: when an order's cancel is
+  owed and a word for it still waits in the queue, and the order is retired, its handle reused on the same port and matched again
+  by a later pass, the old word sends the new order's cancel early. That cancel is still the only one for the new order and goes to
+  the right port, but it leaves ahead of its pass's order.
 * No cancel for a handle leaves later than cycle *r+3*, where *r* is the edge at which a retire of that handle was sampled, until the
   handle is accepted and matched again.
 * A port without credits does not hold up kills: its matches are recorded as owed, the kills end with their pass, and the owed cancels
@@ -350,7 +353,7 @@ Configuration ring
 
 The ring carries 16-bit words on ``ring_clk``. Every word on ``ring_in_*`` leaves on ``ring_out_*`` exactly two ring cycles later,
 possibly changed as below. A frame is two words in consecutive cycles with valid 1: a header and a data word. A single word with valid
-1 between cycles with valid 0 is dropped.
+1 between cycles with valid 0, and a header whose data word does not follow in the next cycle, is dropped and not forwarded.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +409,8 @@ Ring registers
    * - 0x005
      - ACCT_VALUE
      - read, write
-     - bits 7:0 desk, bits 13:8 firm. A write starts an account write of ACCT_INDEX and then increments ACCT_INDEX
+     - bits 7:0 desk, bits 13:8 firm. A write starts an account write of ACCT_INDEX and then increments ACCT_INDEX. A dropped
+       write changes neither register, so ACCT_VALUE reads the value of the last account write that started
    * - 0x006
      - CONFIG
      - read
@@ -414,11 +418,12 @@ Ring registers
    * - 0x008
      - SNAP
      - write
-     - any write copies all counters into the snapshot registers; reads 0
+     - any write copies all counters into the snapshot registers, unless a snapshot is busy, when it is ignored; reads 0
    * - 0x010 to 0x02F
      - COUNT
      - read
-     - counter *i* of the last snapshot, bits 15:0 at 0x010 + 2\ *i* and bits 31:16 at 0x011 + 2\ *i*
+     - counter *i* of the last snapshot, bits 15:0 at 0x010 + 2\ *i* and bits 31:16 at 0x011 + 2\ *i*; 0 while a snapshot is
+       busy
 
 An account write sets the desk and firm of one account in the account table and keeps its kill flag. STATUS bit 1 is 1 from the write
 of ACCT_VALUE until the table holds the new value. Orders whose verdict is before the write of ACCT_VALUE use the old value, orders
@@ -448,21 +453,24 @@ transferred after STATUS bit 1 has been read back as 0 use the new one. A snapsh
    * - 11
      - spurious retires (of a FREE handle)
    * - 12
-     - sweep passes
+     - sweep passes, rescans included
    * - 13
      - write-buffer flush cycles
    * - 14
-     - queued cancels skipped because the handle was no longer owed on that port
+     - queued cancels skipped because the handle was no longer owed on that port (a handle that a rescan queued twice counts here
+       too)
    * - 15
-     - cancel-queue words that could not be written because the queue was full
+     - cancel-queue words not written because the queue was full (once a word of a port is lost in a pass, the port's later words
+       of that pass are dropped too, so that the pass still leaves in order, and are counted)
 
-Counters are 32 bits, wrap around, and are cleared by a core reset and at the start of BIST.
+Counters are 32 bits, wrap around, and are cleared by a core reset and by BIST. A BIST run acts on the ring as a core reset does:
+STATUS bit 0 is 0 during BIST and the initialization after it, and an account write in flight is lost with ERROR bit 1.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tap_tdo`` changes on the falling edge of ``tap_tck`` and data is
-shifted least significant bit first.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tap_tdo`` changes on the falling edge of ``tap_tck``, is 0 outside the
+Shift-IR and Shift-DR states, and data is shifted least significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +483,7 @@ shifted least significant bit first.
      - 32 bits, 0x1B150001
    * - 0x8
      - MBIST_CTRL
-     - 1 bit; Update-DR with 1 starts BIST
+     - 1 bit, captures 0; Update-DR with 1 starts BIST
    * - 0x9
      - MBIST_STATUS
      - 17 bits, captured at Capture-DR
@@ -486,8 +494,8 @@ shifted least significant bit first.
 MBIST_STATUS holds bit 0 running, bit 1 done, bit 2 fail, and bits 16:3 one fail bit for each macro: bits 3 to 10 banks 0 to 7,
 bit 11 the account table, bit 12 the symbol flags, bits 13 to 16 cancel queues 0 to 3.
 
-BIST starts only while MBIST_CTRL is the current instruction and the core is out of reset. It runs a March test over all 14 macros in
-parallel at the core clock and ends within 4,000 core cycles. While it runs, ``ord_in_ready`` and ``kill_ready`` are 0, retires and
+BIST starts only while MBIST_CTRL is the current instruction and the core is out of reset. It runs a March C- test over all 14 macros in
+parallel at the core clock and ends within 4,000 core cycles of the Update-DR that started it. While it runs, ``ord_in_ready`` and ``kill_ready`` are 0, retires and
 credits are ignored and no cancel leaves. It overwrites every table, so when it ends the core starts again as after a core reset:
 every handle FREE, every flag clear, the account table and symbol flags zero, credits and counters 0. Only the status survives, until
 the next start or core reset.
@@ -506,18 +514,20 @@ Each reset acts on its own domain. No port accepts a transfer while the logic be
    * - ``rst_n``
      - Clears the core: every handle FREE, every flag clear, sweep records, write buffers, cancel queues, credits and counters empty,
        BIST status cleared and a running BIST stopped. Outputs ``ord_out_valid``, ``kill_ack_valid`` and ``cxl_valid`` are 0 and
-       ``ord_in_ready`` and ``kill_ready`` are 0 from the first edge at which ``rst_n`` is sampled low until the initialization
-       after reset has cleared the account table and symbol flags (about 260 cycles after ``rst_n`` rises). Retires and credits are
+       ``ord_in_ready`` and ``kill_ready`` are 0 from the third edge after ``rst_n`` is sampled low (the reset synchronizer takes
+       two) until the initialization after reset has cleared the account table and symbol flags (about 260 cycles after ``rst_n``
+       rises). ``rst_n`` must be held low for at least two core cycles. Retires and credits are
        ignored meanwhile. The ring keeps its registers; STATUS bit 0 falls, an account write in flight is lost (ERROR bit 1) and a
        snapshot in flight ends with the snapshot registers cleared. A BIST start that the TAP sent before the reset is not replayed.
    * - ``ring_rst_n``
      - Clears the ring node: its registers, its frame in progress and its busy bits. Words arriving while the ring node is in reset
-       and in the two ring cycles after ``ring_rst_n`` rises are dropped, and ``ring_out_valid`` is 0. The core is not affected: an
+       are dropped and ``ring_out_valid`` is 0. Words at the first two ring edges that sample ``ring_rst_n`` high are dropped; the
+       third is taken. ``ring_rst_n`` must be held low for at least two ring cycles. The core is not affected: an
        account write or snapshot already taken by the core completes there, and its completion is not reported to the ring after the
        reset, nor replayed.
    * - ``tap_trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected. A running BIST goes on and its status is kept. No BIST start is
-       replayed.
+       replayed. ``tap_trst_n`` must be held low for at least two core cycles.
 
 Collisions
 ----------

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, working concrete cases through it. Each row below is a fault
+shown with such a case, and the plan was changed to remove it. A second reading of the plan gave the rows marked SR, and writing the
+specification gave the rows marked S. The last column names the testbench run or flow run that covers the row; the
+state of each run is kept in :doc:`verification` and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With a single pending write register per bank and one order a cycle on random handles, flushes hold the sweep 30.8% of cycles,
+       a pass takes 370 cycles and the kill rate falls to 0.69 of the uncontended rate. With every handle in one bank the sweep never
+       advances.
+     - high
+     - A four-entry write buffer per bank; a bank writes by itself whenever the sweeper does not need it; a flush of all banks at most
+       one cycle in four; ``ord_in_ready`` falls when a buffer could overflow.
+     - ``+test=workload`` (kill_sweep_efficiency), ``+test=one_bank``
+   * - DR-2
+     - A firm kill matches handle 83 behind 800 queued cancels. The order is filled and handle 83 is reused for an order of another
+       firm, which the late cancel then cancels.
+     - high
+     - Per-handle state with a cancel owed, cleared by the cancel or a retire; the emitter sends only owed cancels.
+     - ``+test=reuse``, Murphi pipeline model
+   * - DR-3
+     - After a boot BIST the start toggles on both sides are 1. A lone core reset returns the core's copy to 0, and BIST restarts in
+       mid-traffic. The ring crossing replays or zeroes a configuration word in the same way.
+     - high
+     - Around either side's reset the receiving side reloads its last-seen toggle from the synchronized one and drops the transfer in
+       flight; BIST starts only while MBIST_CTRL is the current instruction.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_tap``
+   * - DR-4
+     - Desk 17 is killed during a pass and waits for the next. A release clears the flag, a new order of desk 17 is accepted and the
+       next pass cancels it.
+     - high
+     - The flag stays set, and the release is not acknowledged, until every queued or running sweep of the node has ended.
+     - ``+test=release``, Murphi pipeline model
+   * - DR-5
+     - Orders accepted two and one cycles before an account kill reach the account macro in the kill's read and write cycles: an order
+       reads the wrong word or the kill writes an order's word back over 16 accounts.
+     - high
+     - The kill manager reserves the macro three cycles ahead by lowering the registered ready.
+     - ``+test=rmw``
+   * - DR-6
+     - Exchange port 3 gets no credits, its queue fills, and a sweeper that stalls on a full queue stops every later kill, including
+       session drops of other clients.
+     - high
+     - A full queue never stalls the sweeper (its detail is replaced by SR-4).
+     - ``+test=starve``
+   * - DR-7
+     - ``scan_en`` rises while the capture edge is still in the delay lines of groups 2 and 3 at SS, which then shift one extra bit.
+     - high
+     - ``scan_en`` changes only in a dead shift cycle, with ``scan_clk`` low for a whole period before and after.
+     - scan shift simulation with the delay lines' SS and FF delays (first layout)
+   * - DR-8
+     - In shift, a flush decision in group 0 drives bank write enables in group 2, 600 ps later at FF, and hold repair would put about
+       45 buffers on a functional path.
+     - medium
+     - Macro inputs are constant in test mode; endpoints not sampled while ``scan_en`` is 1 are removed by case analysis or a reasoned
+       exception; real shift paths stay timed.
+     - shift-mode slack at SS and FF, exception reasons in the shift SDC
+   * - DR-9
+     - About 15 bumps feeding 4,800 um² each give about 4.5% static drop against 2.4%; ``macro_mw`` on top of the Liberty's clock
+       energy would count the macros twice; straight M9 straps under a checkerboard of bumps short the rails.
+     - high
+     - Interleaved VDD and VSS M9 straps widened under the bumps, each rail fed over the bump landing area, each macro charged its
+       stated power once, each rail's drop derived before the grid is drawn.
+     - sign-off ir check in both workload variants, macro power table in the run record
+   * - DR-10
+     - The cell limit of 100,000 lets the size check pass three times the stated size.
+     - medium
+     - No change to the limit; the stated size is held by counting cells at every synthesis and choosing ``KILL_SLOTS``.
+     - trial synthesis and placed instance counts in runs/
+   * - SR-1
+     - Order A (handle 40, port 0) is owed a cancel in a queue without credits. A fill frees 40, order B reuses it on port 1 and is
+       matched. Port 0's old word then finds 40 owed and cancels it on exchange 0; B is never cancelled.
+     - high
+     - Each handle keeps its order's exchange port; an emitter sends a cancel only for a handle owed on its own port.
+     - ``+test=reuse``, Murphi pipeline model
+   * - SR-2
+     - A matched order's handle is reused by a faulty client before the exchange has retired it: the new order is accepted and clears
+       the owed cancel, or the old order's retire later frees the new order.
+     - high
+     - Four handle states (FREE, LIVE, OWED, SENT); only a retire frees a handle, and an order on a handle that is not FREE is rejected.
+     - ``+test=reuse``
+   * - SR-3
+     - A release waits for a queued sweep, and a second kill of the node follows. Taking the kill lets the parked release clear the
+       flag later; holding the port blocks every other kill without limit.
+     - high
+     - The release is a mark on the node's youngest sweep record; a later kill of the node removes it and the release is acknowledged
+       SUPERSEDED.
+     - ``+test=release``, Murphi pipeline model
+   * - SR-4
+     - With one port out of credits and its queue full, each kill that matches one of its orders returns to the pending queue after
+       every pass, and a few such kills fill the queue and hold ``kill_ready`` low.
+     - high
+     - Matches commit even with the queue full, without a word, and every kill ends with its pass; once the queue is empty a rescan
+       pass queues the port's owed orders.
+     - ``+test=starve``, Murphi pipeline model
+   * - SR-5
+     - Nothing writes an account's desk and firm, and nothing clears the macros at power-up or after BIST, so random flags reject
+       orders and kills miss accounts.
+     - high
+     - Account writes from the ring as read-modify-writes through the kill manager; both tables are cleared after every reset and BIST
+       before ``ord_in_ready`` and ``kill_ready`` rise.
+     - ``+test=bist``, ``+test=rmw``, every run's configuration phase
+   * - SR-6
+     - With three entries buffered or in flight for bank 0, ready is low, but the buffer is not full, the sweeper never leaves bank 0's
+       live rows, and no write happens: orders stop until a kill runs out.
+     - medium
+     - A flush is requested whenever a non-empty buffer holds ready low, at most one flush in four cycles.
+     - ``+test=one_bank``, Murphi pipeline model
+   * - S-1
+     - The testbench must print the kill slots of the design it runs, but may not look inside it.
+     - low
+     - The ring's CONFIG register reports ``KILL_SLOTS``.
+     - ``+test=workload``

@@ -1,0 +1,387 @@
+Configuration ring, counters and test
+=====================================
+
+This page covers the units around the main data path. ``ksg_ring_node`` serves the configuration ring on
+``ring_clk``. ``ksg_counters`` counts events in the core and holds the snapshot that the ring reads, and it is
+also the core side of the two ring transfers. ``ksg_mbist`` tests the fourteen macros, ``ksg_tap`` starts it and
+reads its status, and five small wrappers hold every kit cell that clocks, resets and synchronizers need. The
+last sections give the scan protocol and the simulation models. What the ports and registers show is in
+:doc:`interface`, and this page does not repeat it.
+
+Ring node
+---------
+
+Every ring word passes two registers. A word on ``ring_in_*`` in cycle *n* is in the input register during cycle
+*n+1*, and the output register, loaded at the edge that ends that cycle, drives it on ``ring_out_*`` in cycle
+*n+2*.
+
+A valid word is a header unless the word before it was a header, so back-to-back frames need no gap. The header
+is rewritten on its way through the output register (served bit set, or hop count less one) and the frame
+fields are kept for the next cycle. When the data word follows, a read replaces it with the register value and
+a write stores it. A frame is served here only if its header had served 0 and hop count 0.
+
+A header leaves only when the word after it is valid too, which is how a lone word is dropped without adding
+a cycle of latency. The node cannot see that next word in a register in time, so ``ring_in_valid`` feeds the
+output valid register directly as well as the input register. This is the one ring input with a gate ahead
+of a register. It has 2.4 ns after the 1.6 ns input budget and passes one gate. A header that follows a
+complete frame and is followed by an idle cycle is unpaired in the same way and is dropped too.
+
+The interface page leaves a few register details open. The node does the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - behaviour
+   * - write to ACCT_VALUE that is dropped (busy, core not ready)
+     - Only ERROR bit 0 is set. ACCT_VALUE and ACCT_INDEX keep their values, so the host can simply write again.
+   * - write to ACCT_VALUE that starts
+     - ACCT_VALUE takes the value, the old ACCT_INDEX is held for the transfer, and ACCT_INDEX counts up (0xFFF
+       wraps to 0).
+   * - write to SNAP while a snapshot is busy
+     - Ignored.
+   * - read of COUNT while a snapshot is busy
+     - Returns 0, because the snapshot registers are changing in the core domain.
+   * - ERROR bit set and cleared in one cycle
+     - The bit stays set.
+   * - read of ACCT_VALUE
+     - The last value that started an account write.
+   * - writes to ID, STATUS, CONFIG, COUNT or an unknown address
+     - No change. The frame is still marked served.
+
+Transfers between ring and core
+-------------------------------
+
+Two transfers cross from the ring to the core, an account write and a counter snapshot. Each uses a request
+toggle in the ring domain and a done toggle in the core domain, and the data stays in registers that do not
+change while the transfer is open. Every signal that crosses comes from a flop and enters a two-flop
+``ksg_sync`` on the other side, apart from the held data, which is taken only when the synchronized toggle has
+moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - signal
+     - from
+     - use
+   * - ``acct_request``, ``snap_request``
+     - ring
+     - toggles, one change for each transfer
+   * - ``acct_index_held``, ``acct_value``
+     - ring
+     - held account data, taken by the core when it sees the request
+   * - ``acct_done``, ``snap_done``
+     - core
+     - toggles, one change when a transfer is finished
+   * - ``snapshot[511:0]``
+     - core
+     - held counter values, read by the ring only while no snapshot is busy
+   * - ``core_ready``
+     - core
+     - ``init_done`` registered, STATUS bit 0 after synchronization
+   * - ``core_reset``
+     - core
+     - the core's reset, held 15 cycles longer so that the ring clock samples it
+   * - ring reset
+     - ring
+     - the ring node's own synchronized reset, watched by the core
+
+An account write runs like this. The ring write of ACCT_VALUE sets STATUS bit 1 and flips ``acct_request``.
+Two or three core cycles later the core sees the change, takes the held index and value and sends one
+``cfg_acct_valid`` pulse to the kill manager. When ``cfg_acct_done`` comes back the core flips ``acct_done``,
+and two or three ring cycles after that the ring clears STATUS bit 1. The core takes one account write at a
+time. A request that arrives while the kill manager still works on the previous one waits for its done. A
+snapshot is the same exchange without the kill manager. The core copies the counters and answers four cycles
+after it saw the request.
+
+The receiving side of each toggle keeps the value it saw last. Around a reset of either side it loads that
+value from the synchronizer instead of comparing with it, and so drops whatever change the reset caused. This
+is what keeps a lone reset from replaying a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset
+     - ring side
+     - core side
+   * - ``ring_rst_n``
+     - Registers, busy bits and toggles are cleared. Words at the first two ring edges that sample the pin
+       high are dropped.
+     - Request changes are dropped during the ring reset and two cycles after it. A write already with the
+       kill manager completes, but its done is not returned.
+   * - core reset or BIST
+     - On seeing ``core_reset`` both busy bits clear, and an account write in flight sets ERROR bit 1.
+     - Requests are dropped during the reset and two cycles after it. Done toggles, counters and snapshot are
+       cleared.
+
+Because ``core_reset`` is held for 15 core cycles after the reset, the done toggles have returned to 0 and
+passed the ring's synchronizers before the ring sees the flag fall, so the ring needs no guard cycles of its
+own. The core does need them after a ring reset, because the ring clears its request toggles one ring cycle
+after its reset rises and the two changes may reach the core in the same cycle.
+
+The top gives ``ksg_counters`` the functional reset (core reset or BIST busy). A BIST run therefore acts on
+the ring like a core reset.
+
+Counters
+--------
+
+The event inputs are registered first, with the 4-bit stale and queue-full vectors reduced to counts of 0 to 4.
+Each 32-bit counter is four 8-bit slices with the carry between slices registered, so no adder is longer than
+nine bits. A carry out of slice *k* reaches slice *k+1* one cycle later. A count is therefore the sum of the
+slices and the carries in flight, and it lags its events by one cycle.
+
+A snapshot takes slice *k* *k* cycles after the first, which picks up exactly the carries that were in flight.
+Say counter 10 has just gone from 0x0000_00FF to 0x0000_0100. Slice 0 already holds 0x00, and the carry into
+slice 1 is still in its register. The snapshot copies slice 0 at its first step and slice 1 one cycle later,
+after the carry has arrived, so it reads 0x0000_0100.
+
+Memory BIST
+-----------
+
+``ksg_mbist`` runs March C- on all fourteen macros at once, one operation per core cycle, with one address
+counter shared by all of them. The macros of 64 and 128 words are enabled only while the address is below
+their size, so they see the same March order over their own words. The cancel queues take each write on their
+write port and each read on their read port, in the same cycle slots as the single-port macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 54
+
+   * - element
+     - order
+     - operations
+     - cycles
+   * - M0
+     - up
+     - w0
+     - 256
+   * - M1
+     - up
+     - r0, w1
+     - 512
+   * - M2
+     - up
+     - r1, w0
+     - 512
+   * - M3
+     - down
+     - r0, w1
+     - 512
+   * - M4
+     - down
+     - r1, w0
+     - 512
+   * - M5
+     - up
+     - r0
+     - 256
+
+With the start register, the three drain cycles after the last read and the two-flop synchronizer of the
+start toggle, a run ends about 2,570 core cycles after the TAP flips the toggle. The tables are all zero at the
+end, since M4 writes 0 everywhere.
+
+The data background is solid (all zeros or all ones). Read data is compared in the cycle after the read, and
+each word is reduced to "all ones" and "all zeros" before the expected value picks one, so the expected bit
+does not fan out to 1,280 comparators. A mismatch sets the macro's fail bit, and ``fail_any`` follows one cycle
+later. Done rises three cycles after the last compare, which keeps the TAP's per-bit synchronizers from seeing
+done before the fail bits. An assertion holds the fail bit equal to the OR of the macro bits whenever done is
+set.
+
+March C- with a solid background detects stuck-at and transition faults of every cell, address decoder faults,
+and inversion, idempotent and state coupling faults between words. It does not find coupling between bits of
+one word, data retention faults, or faults that need both ports of a cancel queue in the same cycle.
+
+A start is a change of the synchronized start toggle while the synchronized ``bist_selected`` is 1, outside
+the reset windows and while no run is busy. The windows are the core reset (``rst`` of ``ksg_mbist``, which is
+the core reset alone) and the synchronized ``tap_trst_n``, each with the two cycles after it. A toggle change
+that first shows at the synchronizer output in the third cycle after either reset is taken, one that shows
+earlier is dropped. The start is registered once more before the run begins, to keep the start decision off
+the enables of the operation registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - ``ksg_mbist`` output
+     - wrapper inputs
+   * - ``bist_busy``
+     - ``bist_sel`` of all fourteen wrappers, and the functional reset of the other units
+   * - ``bist_ce``, ``bist_we``
+     - the eight banks and the account table
+   * - ``bist_symbol_ce``
+     - ``bist_ce`` of the symbol table (``bist_we`` shared)
+   * - ``bist_queue_wen``, ``bist_queue_ren``
+     - the four cancel queues
+   * - ``bist_addr[7:0]``
+     - banks and account table in full, the symbol table bits 5:0, the queues bits 6:0 for both ports
+   * - ``bist_data``
+     - every write data bit of every wrapper
+
+Test access port
+----------------
+
+``ksg_tap`` is a plain IEEE 1149.1 controller on ``tap_tck`` with an asynchronous ``tap_trst_n``. Its flops are
+not scanned. One 32-bit shift register serves all data registers, with TDI entering at bit 31, 16 or 0 for the
+32-, 17- and 1-bit registers. Instruction and data updates happen on the rising edge that leaves Update-IR or
+Update-DR, half a cycle later than the standard's falling edge. Nothing at the pins can tell the difference,
+because the new instruction is used first at the next Capture-DR. TDO is registered on the falling edge and is 0
+outside the two shift states, since the block has no tri-state pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - captured value
+   * - instruction
+     - 0b0001
+   * - BYPASS
+     - 0
+   * - MBIST_CTRL
+     - 0
+   * - MBIST_STATUS
+     - the 17 status bits, each through its own synchronizer on ``tap_tck``, so a capture shows the status as it
+       was two TCK edges earlier
+
+The start toggle flips at an Update-DR under MBIST_CTRL with a 1 in the register, and only ``tap_trst_n`` clears
+it. ``bist_selected`` is a flop that is 1 while MBIST_CTRL is the current instruction, so the BIST controller
+synchronizes a clean level. A Test-Logic-Reset by TMS clears it and leaves the toggle alone. Note that five TMS
+ones from Shift-DR pass through Update-DR and update the register on the way, as the standard requires.
+
+Clock, reset and synchronizer wrappers
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - wrapper
+     - kit cells
+     - use
+   * - ``ksg_clock_mux``
+     - ``INVx1``, ``AO22x2``
+     - functional or test clock of a group root, with a static select or one that changes while both inputs
+       are low
+   * - ``ksg_clock_gate``
+     - ``ICGx1``
+     - clock gate with test enable
+   * - ``ksg_clock_delay``
+     - ``STAGES`` x ``HB4xp67``, one ``ksg_clock_mux``
+     - shift-clock delay line, bypassed while ``scan_en`` is 0
+   * - ``ksg_sync``
+     - two ``DFFHQNx1`` per bit
+     - two-flop synchronizer, ``WIDTH`` independent bits
+   * - ``ksg_reset_sync``
+     - one ``ksg_sync``, ``INVx1``
+     - pin reset to an active-high synchronous reset
+
+All cell names carry the ``_ASAP7_75t_R`` suffix. The kit flop has an inverting output, and two of them in a
+row pass the level through unchanged. ``ksg_reset_sync`` asserts its output two edges after the first edge that
+samples the pin low and releases it two edges after the first edge that samples it high. It has no
+asynchronous reset, so its flops can be scan flops like every other core and ring register.
+
+The delay line only sets the stagger in shift. In capture and in functional mode ``scan_en`` is 0 and every
+line is bypassed. A pre-layout timing run of the line alone (OpenSTA, RVT cells, 20 ps input slew, 2 fF load)
+gave about 47 ps per ``HB4xp67`` at FF and 105 ps at SS, and 24 ps at FF for the bypass path through the mux. We
+start with 7, 14 and 21 stages for groups 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - group
+     - ``STAGES``
+     - later than the bypass, FF
+     - later than the bypass, SS
+   * - 1
+     - 7
+     - 330 ps
+     - 734 ps
+   * - 2
+     - 14
+     - 661 ps (estimate)
+     - 1.47 ns (estimate)
+   * - 3
+     - 21
+     - 992 ps (estimate)
+     - 2.21 ns (estimate)
+
+The rows for 14 and 21 stages are scaled from the measured 7, 13 and 20 stage lines. All of them are estimates
+until the shift-mode timing of the placed design gives the offsets at the group flops, which is where the 300 ps
+rule applies.
+
+Scan protocol
+-------------
+
+In ``shift`` and ``capture``, ``test_mode`` is 1 and each group root takes ``scan_clk`` through its delay line.
+Shift edges reach groups 1 to 3 about 330 ps apart at FF and about 735 ps apart at SS. Capture edges go through
+the bypass and are aligned.
+
+``scan_en`` selects the bypass, so it must change only while every input of every bypass mux is low and no
+delayed edge is still on its way. The tester therefore inserts a dead cycle, a whole ``scan_clk`` period without
+a pulse, before and after each ``scan_en`` change, and changes ``scan_en`` at the point where the skipped pulse
+would have fallen. That point is 5 ns after the last falling edge of ``scan_clk``, which is later than the
+slowest delayed falling edge (about 2.2 ns at SS for group 3) and 2.5 ns ahead of the next rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - step
+     - ``scan_clk``
+     - ``scan_en``
+     - what happens
+   * - load
+     - pulses
+     - 1
+     - chains shift, groups staggered
+   * - dead cycle
+     - low
+     - 1 to 0
+     - ``scan_en`` falls in mid-cycle, every line is quiet
+   * - capture
+     - one pulse
+     - 0
+     - all groups capture on one aligned edge through the bypass
+   * - dead cycle
+     - low
+     - 0 to 1
+     - ``scan_en`` rises in mid-cycle
+   * - unload and next load
+     - pulses
+     - 1
+     - chains shift again
+
+Without the dead cycles, a ``scan_en`` rise shortly after a capture edge would switch groups 2 and 3 to lines
+that still carry that edge, and they would shift one bit too many. The scan shift simulation has to follow this
+protocol, with the line delays of both corners.
+
+Simulation models
+-----------------
+
+The wrappers instantiate kit cells, so a simulation of the RTL needs cell models. The kit's own Verilog models
+of ``DFFHQNx1`` and ``ICGx1`` use user-defined primitives. Verilator updates those in the same step as the edge,
+before the RTL registers sample, and in our unit benches the reset synchronizer then released one edge early.
+The four-state simulator ran the kit models correctly. We therefore simulate with behavioural models of the
+five cells whose flop and latch update with nonblocking assignments, the same way as RTL registers. Sign-off
+builds its own cell models from Liberty and needs neither.
+
+Known limits
+------------
+
+* The lone-word rule puts ``ring_in_valid`` ahead of the output valid register, as described above.
+* Two guards cover only the cycle in which two synchronizers resolve differently: the reset term of the
+  account-write start and the busy check of SNAP. RTL simulation cannot produce that cycle, so no bench
+  exercises them.
+* ``ring_rst_n`` should stay low for at least two ring cycles, and ``tap_trst_n`` for at least two core
+  cycles, so that the other side's synchronizer sees the reset in time. With a ring reset that only one edge
+  samples, a snapshot answer that the reset met reaches the ring in the same cycle as the first new SNAP could,
+  with no margin left.
+* Counter wrap at 2\ :sup:`32` has not been simulated.
+* The TAP synchronizes the status bit by bit. While a run is busy a capture may mix bits of two cycles. Once
+  done is set the bits are stable.
+* The delay-line sizes above are estimates, as is every figure on this page that comes from a run of a unit
+  alone.

@@ -1,0 +1,235 @@
+// Event counters of the core, their snapshot for the configuration ring, and
+// the core side of the ring's two toggle handshakes. Events are registered
+// and added to sixteen 32-bit wrapping counters. A change of the ring's
+// snapshot toggle copies the counters into the snapshot registers, which
+// takes four cycles, and then answers. A change of the account toggle takes
+// the ring's held index and value to the kill manager, whose done goes back
+// to the ring unless a ring reset came in between.
+module ksg_counters (
+  input  logic clk,
+  input  logic rst,
+
+  // events
+  input  logic ev_order,
+  input  logic ev_accept,
+  input  logic ev_reject,
+  input  logic ev_kill,
+  input  logic ev_release,
+  input  logic ev_drop,
+  input  logic [3:0] ev_cancel,
+  input  logic [2:0] ev_retire,
+  input  logic [2:0] ev_spurious,
+  input  logic ev_pass,
+  input  logic ev_flush,
+  input  logic [3:0] ev_stale,
+  input  logic [3:0] ev_queue_full,
+
+  // held snapshot, read by the ring
+  output logic [511:0] snapshot,
+
+  // ring handshakes, inputs from the ring clock domain
+  input  logic ring_rst,
+  input  logic snap_request,
+  output logic snap_done,
+  input  logic acct_request,
+  input  logic [11:0] acct_index,
+  input  logic [13:0] acct_value,
+  output logic acct_done,
+  output logic core_ready,
+  output logic core_reset,
+
+  // account writes to the kill manager
+  output logic cfg_acct_valid,
+  output logic [11:0] cfg_acct_index,
+  output logic [7:0] cfg_acct_desk,
+  output logic [5:0] cfg_acct_firm,
+  input  logic cfg_acct_done,
+  input  logic init_done
+);
+
+  localparam int COUNTERS = 16;
+
+  // over three ring cycles
+  localparam logic [3:0] RESET_STRETCH = 4'd15;
+
+  logic [2:0] increment [COUNTERS];
+  logic [7:0] count [COUNTERS][4];
+  logic [2:0] carry [COUNTERS];
+  logic [3:0] snap_step;
+  logic [2:0] ring_sync;
+  logic ring_reset_seen;
+  logic snap_request_sync;
+  logic acct_request_sync;
+  logic [1:0] quiet;
+  logic window;
+  logic snap_seen;
+  logic snap_take;
+  logic acct_seen;
+  logic acct_take;
+  logic acct_pending;
+  logic acct_report;
+  logic [3:0] reset_hold;
+
+  // event registers
+  always_ff @(posedge clk) begin
+    increment[0] <= {2'd0, ev_order};
+    increment[1] <= {2'd0, ev_accept};
+    increment[2] <= {2'd0, ev_reject};
+    increment[3] <= {2'd0, ev_kill};
+    increment[4] <= {2'd0, ev_release};
+    increment[5] <= {2'd0, ev_drop};
+    for (int port = 0; port < 4; port++) begin
+      increment[6+port] <= {2'd0, ev_cancel[port]};
+    end
+    increment[10] <= ev_retire;
+    increment[11] <= ev_spurious;
+    increment[12] <= {2'd0, ev_pass};
+    increment[13] <= {2'd0, ev_flush};
+    increment[14] <= 3'(ev_stale[0]) + 3'(ev_stale[1]) + 3'(ev_stale[2]) + 3'(ev_stale[3]);
+    increment[15] <= 3'(ev_queue_full[0]) + 3'(ev_queue_full[1]) + 3'(ev_queue_full[2]) + 3'(ev_queue_full[3]);
+  end
+
+  // Each counter is four bytes with the carries between them registered, to
+  // keep the adders short. A carry reaches byte k k cycles late, so a
+  // snapshot takes byte k k cycles after the request.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst) begin
+        count[i] <= '{default: '0};
+        carry[i] <= '0;
+      end else begin
+        {carry[i][0], count[i][0]} <= 9'(count[i][0]) + 9'(increment[i]);
+        {carry[i][1], count[i][1]} <= 9'(count[i][1]) + 9'(carry[i][0]);
+        {carry[i][2], count[i][2]} <= 9'(count[i][2]) + 9'(carry[i][1]);
+        count[i][3] <= count[i][3] + 8'(carry[i][2]);
+      end
+    end
+  end
+
+  // ring requests
+  ksg_sync #(
+    .WIDTH(3)
+  ) u_ring_sync (
+    .clk(clk),
+    .d({ring_rst, snap_request, acct_request}),
+    .q(ring_sync)
+  );
+
+  assign ring_reset_seen = ring_sync[2];
+  assign snap_request_sync = ring_sync[1];
+  assign acct_request_sync = ring_sync[0];
+
+  // Around either reset the last-seen toggles follow the synchronized ones,
+  // so a toggle that a reset moved is never taken as a request.
+  always_ff @(posedge clk) begin
+    quiet <= {quiet[0], rst || ring_reset_seen};
+  end
+
+  assign window = rst || ring_reset_seen || quiet != 2'b00;
+
+  // snapshot
+  always_ff @(posedge clk) begin
+    snap_seen <= snap_request_sync;
+  end
+
+  assign snap_take = snap_request_sync != snap_seen && !window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_step <= '0;
+      snap_done <= 1'b0;
+    end else begin
+      snap_step <= {snap_step[2:0], snap_take};
+      if (snap_step[3]) begin
+        snap_done <= !snap_done;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (rst) begin
+          snapshot[32*i+8*k +: 8] <= '0;
+        end else if (snap_step[k]) begin
+          snapshot[32*i+8*k +: 8] <= count[i][k];
+        end
+      end
+    end
+  end
+
+  // account write, one at a time
+  assign acct_take = acct_request_sync != acct_seen && !window && !acct_pending;
+
+  always_ff @(posedge clk) begin
+    if (window || acct_take) begin
+      acct_seen <= acct_request_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acct_pending <= 1'b0;
+    end else if (acct_take) begin
+      acct_pending <= 1'b1;
+    end else if (cfg_acct_done) begin
+      acct_pending <= 1'b0;
+    end
+  end
+
+  // a write taken before a ring reset completes here but is not reported
+  always_ff @(posedge clk) begin
+    if (window) begin
+      acct_report <= 1'b0;
+    end else if (acct_take) begin
+      acct_report <= 1'b1;
+    end else if (cfg_acct_done) begin
+      acct_report <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acct_done <= 1'b0;
+    end else if (cfg_acct_done && acct_report && !window) begin
+      acct_done <= !acct_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_acct_valid <= 1'b0;
+    end else begin
+      cfg_acct_valid <= acct_take;
+    end
+  end
+
+  // held ring data, stable since before the toggle moved
+  always_ff @(posedge clk) begin
+    if (acct_take) begin
+      cfg_acct_index <= acct_index;
+      cfg_acct_desk <= acct_value[7:0];
+      cfg_acct_firm <= acct_value[13:8];
+    end
+  end
+
+  // Core state for the ring. The reset flag is stretched so that the slower
+  // ring clock samples even a one-cycle core reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_hold <= RESET_STRETCH;
+    end else if (reset_hold != 4'd0) begin
+      reset_hold <= reset_hold - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset <= rst || reset_hold != 4'd0;
+    if (rst) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= init_done;
+    end
+  end
+
+endmodule
