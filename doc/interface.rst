@@ -209,7 +209,7 @@ Each retire port carries a 16-bit word.
    * - 15:13
      - reserved
 
-Kinds 0 to 2 free the handle from any state. A retire of a FREE handle changes nothing and is counted as spurious. Kind 3 is ignored.
+Kinds 0 to 2 free the handle from any state. A retire of a FREE handle changes nothing. Kind 3 is ignored.
 Several ports may name one handle in one cycle; the handle is freed once and each retire is counted.
 
 Kill commands
@@ -451,7 +451,7 @@ transferred after STATUS bit 1 has been read back as 0 use the new one. A snapsh
    * - 10
      - retires of kinds 0 to 2
    * - 11
-     - spurious retires (of a FREE handle)
+     - orders rejected because their handle was not free (verdict bit 6)
    * - 12
      - sweep passes, rescans included
    * - 13
@@ -543,7 +543,7 @@ Collisions
    * - an order and a retire of its handle
      - decided by the retire rule above (transfer at *r-2* or later sees the handle free)
    * - an acceptance and a retire of the same handle at one edge
-     - the acceptance wins; the retire finds a FREE handle and is spurious
+     - the acceptance wins; the retire finds a FREE handle and changes nothing
    * - a sweep match and a retire of the same handle
      - a retire applied before the match commits wins and no cancel is owed; one applied later frees the handle and stops the cancel
    * - a cancel and a retire of the same handle

@@ -134,5 +134,5 @@ tells that the tables have been cleared after reset; it is the ring's STATUS bit
 
 Event pulses for the counters come from the unit that sees the event: ``ev_order``, ``ev_accept``, ``ev_reject`` (verdict),
 ``ev_kill``, ``ev_release``, ``ev_drop`` (kill manager), ``ev_cancel[3:0]``, ``ev_stale[3:0]``, ``ev_queue_full[3:0]`` (cancel ports
-and sweeper), ``ev_retire[2:0]`` and ``ev_spurious[2:0]`` (counts of 0 to 4, live table), ``ev_pass`` (sweeper) and ``ev_flush``
+and sweeper), ``ev_retire[2:0]`` (a count of 0 to 4, live table), ``ev_handle_busy`` (from the verdict output), ``ev_pass`` (sweeper) and ``ev_flush``
 (live table).

@@ -264,10 +264,10 @@ Timing
 ------
 
 The paths that fill the cycle are the lookups that select one row out of 256 in every bank: ``chk_busy``, the
-look-ahead, the retire lookups behind ``ev_spurious`` and the fetch for the emitters. Each selects by a one-hot
-row line, so that the select fans out over eight gates a row and not over every multiplexer. The retire lookups
-are registered per bank before the bank is chosen, so ``ev_retire`` and ``ev_spurious`` follow two cycles after
-the retire is applied. ``chk_busy`` can't be split without changing its timing at the interface. In a trial
+look-ahead and the fetch for the emitters. Each selects by a one-hot row line, so that the select fans out over
+eight gates a row and not over every multiplexer. Retires are counted without a lookup, one cycle after they are
+applied; a lookup of each retire's handle for a count of retires of free handles cost about 7,000 cells and was
+left out. ``chk_busy`` can't be split without changing its timing at the interface. In a trial
 synthesis of the three units with the slow-corner library and the synthesis tool's layout estimate, the fetch
 into the cancel ports and the ``chk_busy`` path had the least slack, about zero. Placement has to confirm
 both.

@@ -18,7 +18,7 @@ module ksg_counters (
   input  logic ev_drop,
   input  logic [3:0] ev_cancel,
   input  logic [2:0] ev_retire,
-  input  logic [2:0] ev_spurious,
+  input  logic ev_handle_busy,
   input  logic ev_pass,
   input  logic ev_flush,
   input  logic [3:0] ev_stale,
@@ -82,7 +82,7 @@ module ksg_counters (
       increment[6+port] <= {2'd0, ev_cancel[port]};
     end
     increment[10] <= ev_retire;
-    increment[11] <= ev_spurious;
+    increment[11] <= {2'd0, ev_handle_busy};
     increment[12] <= {2'd0, ev_pass};
     increment[13] <= {2'd0, ev_flush};
     increment[14] <= 3'(ev_stale[0]) + 3'(ev_stale[1]) + 3'(ev_stale[2]) + 3'(ev_stale[3]);

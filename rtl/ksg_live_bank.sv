@@ -28,11 +28,9 @@ module ksg_live_bank
   input  logic [3:0] cx_valid,
   input  logic [43:0] cx_handle,
 
-  // handle check and retire lookups, by one-hot row
+  // handle check, by one-hot row
   input  logic [255:0] chk_line,
   output logic chk_busy,
-  input  logic [255:0] ret_lookup [4],
-  output logic [3:0] ret_busy,
 
   // row fetch for the emitters
   input  logic [255:0] fetch_line,
@@ -147,10 +145,6 @@ module ksg_live_bank
   endfunction
 
   assign chk_busy = pick(chk_line, busy);
-
-  for (genvar i = 0; i < 4; i++) begin : g_lookups
-    assign ret_busy[i] = pick(ret_lookup[i], busy);
-  end
 
   assign fetch_state = {pick(fetch_line, port1), pick(fetch_line, port0), pick(fetch_line, state1),
                         pick(fetch_line, state0)};

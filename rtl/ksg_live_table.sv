@@ -66,7 +66,6 @@ module ksg_live_table
 
   // events
   output logic [2:0] ev_retire,
-  output logic [2:0] ev_spurious,
   output logic ev_flush
 );
 
@@ -176,18 +175,12 @@ module ksg_live_table
   // one-hot rows of the lookups
   logic [255:0] chk_line;
   logic [255:0] fetch_line;
-  logic [255:0] ret_lookup [4];
 
   assign chk_line = 256'(1) << chk_handle[10:3];
   assign fetch_line = 256'(1) << fetch_row_q;
 
-  for (genvar i = 0; i < 4; i++) begin : g_ret_lookup
-    assign ret_lookup[i] = 256'(1) << ret_handle_q[i][10:3];
-  end
-
   // banks
   logic [7:0] bank_chk;
-  logic [3:0] bank_ret_busy [8];
   logic [3:0] bank_owed [8];
   logic [2:0] bank_count [8];
 
@@ -217,8 +210,6 @@ module ksg_live_table
       .cx_handle(cx_handle),
       .chk_line(chk_line),
       .chk_busy(bank_chk[b]),
-      .ret_lookup(ret_lookup),
-      .ret_busy(bank_ret_busy[b]),
       .fetch_line(fetch_line),
       .fetch_state(fetch_state[4 * b +: 4]),
       .ahead_line(ahead_line),
@@ -302,33 +293,13 @@ module ksg_live_table
     end
   end
 
-  // Retire events: every retire of kinds 0 to 2 counts, spurious ones find a FREE handle. The
-  // lookups are registered per bank before the bank is selected, so the counts follow two cycles
-  // after the retire is applied.
-  logic [3:0] applied_q;
-  logic [2:0] ret_bank_q [4];
-  logic [3:0] bank_ret_busy_q [8];
-
+  // retire events, every retire of kinds 0 to 2
   always_ff @(posedge clk_lo) begin
     if (rst) begin
-      applied_q <= '0;
       ev_retire <= '0;
-      ev_spurious <= '0;
     end else begin
-      applied_q <= ret_apply;
-      ev_retire <= 3'(applied_q[0]) + 3'(applied_q[1]) + 3'(applied_q[2]) + 3'(applied_q[3]);
-      ev_spurious <= 3'(applied_q[0] && !bank_ret_busy_q[ret_bank_q[0]][0])
-                     + 3'(applied_q[1] && !bank_ret_busy_q[ret_bank_q[1]][1])
-                     + 3'(applied_q[2] && !bank_ret_busy_q[ret_bank_q[2]][2])
-                     + 3'(applied_q[3] && !bank_ret_busy_q[ret_bank_q[3]][3]);
+      ev_retire <= 3'(ret_apply[0]) + 3'(ret_apply[1]) + 3'(ret_apply[2]) + 3'(ret_apply[3]);
     end
-  end
-
-  always_ff @(posedge clk_lo) begin
-    for (int i = 0; i < 4; i++) begin
-      ret_bank_q[i] <= ret_handle_q[i][2:0];
-    end
-    bank_ret_busy_q <= bank_ret_busy;
   end
 
   a_flush_spacing: assert property (@(posedge clk_hi) disable iff (rst)
