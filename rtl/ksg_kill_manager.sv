@@ -448,7 +448,9 @@ module ksg_kill_manager
       if (ack_load) begin
         ack_data_q <= ack_next;
       end
-      ready_q <= state_next == STATE_IDLE && queue_count_next == 2'd0
+      // The pin register makes a transfer visible a cycle late, so the transfer itself also drops ready, one gate
+      // behind the pin: a second command would otherwise wait behind the first and miss the acknowledgement bound.
+      ready_q <= !(kill_valid && ready_q) && state_next == STATE_IDLE && queue_count_next == 2'd0
         && used + 5'(enqueue) - 5'(free_step) != 5'(RECORDS)
         && !cfg_pending_next && (rec_mark_next & ~rec_active_next) == '0;
       cmd_taken_q <= ready_q;

@@ -1,0 +1,215 @@
+Floorplan and power grid
+========================
+
+``bisha_ksg`` is a 1.6:1 rectangle with its long south edge against the session crossbar. Its fourteen macros stand on three
+edges, so that the logic between them keeps the middle of the die: the account and symbol macros on the west edge, the eight
+live-order banks in the north band, and the four cancel queues in the south-east above their ``cxl_*`` pins. The flow builds the
+layout in stages, each a script in ``flow/`` that reads the checkpoint of the one before and writes its own database and DEF
+under ``build/flow/``. ``make place`` runs them in order and restarts from the first stage whose script or input changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - stage
+     - script
+     - work
+   * - synthesis
+     - ``tools/synth.tcl``
+     - netlist at the SS corner from the functional constraints
+   * - scan
+     - ``flow/scan.tcl``
+     - every ``DFFHQN`` outside the TAP becomes the ``SDFH`` of its size and flavour, ``SE`` on ``scan_en``
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - outline, macros, keep-outs, pins, tap cells
+   * - pdn
+     - ``flow/pdn.tcl``
+     - supply grid from the rails to the bump straps on M9
+   * - place
+     - ``flow/place.tcl``
+     - port buffers, global placement, setup repair, legalization
+
+The scan chains are stitched after a first global placement, by a later stage. Until then every ``SI`` pin is open.
+
+Outline
+-------
+
+The outline is sized from the netlist after the scan swap, so that cells and macros fill 54% of the core before taps, port
+buffers and repair are added. With ``A`` the area of the standard cells and ``M`` that of the macros, the core is
+
+.. math::
+
+   W \times H = \frac{A + M}{0.54}, \qquad W = 1.6\,H .
+
+The height is rounded up to whole rows of 0.27 um and the width up to whole sites of 0.054 um, and the die adds 1.08 um
+(four rows) on every side for the pins. The starting utilization therefore comes out a hair under 54%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - planned
+     - first placement (run p1)
+   * - standard cells after the scan swap, ``A``
+     - 7,500 um2
+     - @CELL_AREA@ um2
+   * - macros, ``M``
+     - 11,091 um2
+     - 11,090.6 um2
+   * - core, ``W x H``
+     - 235 x 147 um
+     - @CORE@ um
+   * - die
+     -
+     - @DIE@ um
+
+The cells of the RTL take about twice the area that the plan estimated, so the core is larger than planned in both directions.
+
+Macros
+------
+
+Every fakeram has its pins on the west edge of its unturned (R0) view, on M4, so a macro mirrored about its vertical axis (MY)
+faces them east. Macros are found by query (``u_sram_*.u_macro``) and put flush with the core edges, so that no short row is
+left between a macro and the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - macros
+     - orientation
+     - place
+   * - ``u_sram_account``
+     - MY
+     - west edge, from the south-west corner up
+   * - ``u_sram_symbol``
+     - MY
+     - west edge, from the north-west corner down; the gap between the two macros holds the ``ring_in_*`` pins
+   * - ``u_sram_bank0`` to ``u_sram_bank3``
+     - MY, R0, MY, R0
+     - north band, west of the centre: pairs (0, 1) and (2, 3), each pair's pins facing a 12 um channel between them
+   * - ``u_sram_bank4`` to ``u_sram_bank7``
+     - MY, R0, MY, R0
+     - north band, east of the centre, pairs (4, 5) and (6, 7) alike; the east pair is flush with the east edge
+   * - ``u_sram_queue0`` to ``u_sram_queue3``
+     - MY, R0, MY, R0
+     - south-east, 12 um above the south edge, pairs (0, 1) and (2, 3) facing 12 um channels, port 3 furthest east
+
+The west column is followed by a 10 um channel for the symbol macro's pins. The north centre, between the west and the east
+bank pairs, is at least 14 um wide and takes the clock and test pins with the clock muxes, delay lines, TAP and BIST logic
+behind them. ``place_macro`` puts the macro pins on tracks, which can push a flush macro a few nanometres out of the core. The
+script then steps the macro back in by the overshoot.
+
+Keep-outs
+~~~~~~~~~
+
+No row lies within 2 um of a macro (``tapcell -halo_width_x/y``), which keeps standard cells off the macro pins and leaves
+room for the pin escapes on M4. The macros' own supply grid keeps a halo of 1 um only, so that the core straps still reach the
+last row beside a macro.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - edge
+     - layer
+     - pins
+   * - south
+     - M5
+     - the 538 crossbar pins in the order of ``constraints/crossbar_pin_order.txt``, west to east, at an even pitch from the
+       west column's edge (plus its halo) to the east end of the core: ``ord_in_*`` and ``ord_out_*`` below the verdict
+       pipeline, ``ret_*`` and ``kill_*`` in the middle, ``cxl_*`` below the cancel queues
+   * - west
+     - M4
+     - ``ring_in_*``, spread over the gap between the account and symbol macros
+   * - east
+     - M4
+     - ``ring_out_*``, between the cancel queues and the bank band
+   * - north
+     - M5
+     - clocks, resets, test controls, scan ports and TAP pins, 0.48 um apart in the north centre
+
+Signals use M1 to M7. M8 and M9 carry the supplies only.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 48
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - notes
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails on the cell rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - VDD and VSS 0.072 um apart; over the macros, their own straps join the macros' M4 bars
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - VDD and VSS 0.096 um apart
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - joined to M6 with a cut pitch of 0.078 um, which keeps the V6 arrays within the spacing rule
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 6.0 um
+     - the layer's widest strap, 1.0 um apart as its spacing table asks
+   * - M9
+     - vertical
+     - 10 um
+     - 50 um
+     - one VDD and one VSS strap under every bump column, 2 um apart; joined to M8 with a cut pitch of 0.114 um
+
+The package's bumps lie on a 50 um grid from (25, 25) of the die, VDD and VSS alternating in a checkerboard. A straight strap
+under a column would touch both rails, so each column gets an interleaved pair: VDD centred 6 um west of the bump centre and
+VSS 6 um east. Each bump lands on its own rail's strap. ``scripts/bump_sources.py`` writes the bumps whose 16 um landing area
+lies inside the core into ``signoff/bumps.toml``, as two points 6 um apart on the strap under each bump, so that sign-off feeds
+every rail over the landing area rather than at one point.
+
+The drop follows from the current that one bump carries and the sheet that spreads it. Each rail has 7 or 8 bumps, and the
+nearest bump of the same rail is 71 um away, so a bump feeds about 5,000 um2. At the plan's 1.4 to 1.9 W/mm2 and 1.25 times
+that power, a rail carries up to 180 mA at 0.63 V and a bump about 23 mA. M8 and M9 are about 0.4 ohm a square. The straps
+cover a fifth of the width in M9 and a third of the height in M8 for each rail, which makes a sheet of about 1.5 ohm a square
+for the current leaving a 16 um landing area. The drop to the edge of a bump's region, about 40 um out, is then
+``I / (2 pi) * 1.5 * ln(40 / 8)``, near 9 mV or 1.4% of the supply, against the 2.4% that the specification allows at the
+measured power. Sign-off's ``ir`` check in both workloads replaces this estimate.
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven at a target density of 0.62. With the macros taking a third of the
+core, the cells fill about 40% of the free area, so the placer can keep related logic together and still leave channels; the
+router's estimate after placement (``check_routability``) finds the design routable, with a few percent of the die above full.
+The ports get buffers first, since sign-off wants a buffer at every port that switches.
+
+After legalization the setup paths are repaired on the placement with ideal clocks (``repair_timing -setup``), then the cells
+are legalized and improved again. The slack before repair is written to ``build/flow/reports/legal_*`` for the owners of the
+RTL, and the slack after it to ``place_*``. The clock tree is not built yet, so both figures leave out clock skew.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed DEF, with the floorplan DEF for the starting utilization, to the targets above:
+the 1.6:1 outline and 54% at the start, the macros' places and orientations, the keep-outs, the pin sides and the crossbar order,
+the routing layers of pins and supply wires against the specification's top layer, the bump sources on their straps, and scan
+flops in place of every flop outside the TAP. ``flow/check.tcl`` holds the placed database to each mode's constraints: no
+unconstrained endpoint (an open ``SI`` pin aside), no constraint that matches nothing, legal macros and connected supplies.

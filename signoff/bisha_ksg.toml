@@ -1,0 +1,106 @@
+# bisha_ksg sign-off, one variant for each power workload (-D workload=shift)
+include = ["signoff/bisha_ksg.limits.toml", "signoff/workload_$workload.toml", "signoff/bumps.toml"]
+name = "bisha_ksg-$workload"
+design = "design.json"
+
+[vars]
+workload = "peak"
+
+[files]
+synth = "build/flow/synth/bisha_ksg.v"
+def = "build/flow/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Macros: the simulation models are our own, and the Liberty is the kit's with
+# its switching energy removed (scripts/macro_power_views.py), so that
+# power.macro_mw charges each macro its stated figure once.
+[[macro]]
+name = "fakeram_256x64"
+lib = "build/power_views/fakeram_256x64.lib"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+lib = "build/power_views/fakeram7_256x256.lib"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lib = "build/power_views/fakeram7_64x256.lib"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = "build/power_views/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and chained after the first placement"
+
+# Asynchronous pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "core and ring resets, asynchronous at the pins, each through the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizers are scan flops, loaded through their chains"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "IEEE 1149.1 reset, asynchronous at the TAP's flops and synchronized where the BIST controller reads it"
+
+# Ring and core: toggles behind two-flop synchronizers, data held between them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acct_request", "u_ring_node.snap_request", "u_ring_reset_sync.u_sync.g_bit[0].u_second"]
+reason = "ring-side request toggles and the ring's synchronized reset, each into a synchronizer of the counters"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.acct_index_held", "u_ring_node.acct_value"]
+reason = "account index and value, held from the request toggle until the done toggle returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.snap_done", "u_counters.acct_done", "u_counters.core_ready", "u_counters.core_reset"]
+reason = "core-side done toggles and status levels, each into a synchronizer of the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+reason = "counter snapshot, held from its done toggle until the next request"
+
+# TAP and BIST
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start", "u_tap.bist_selected"]
+reason = "BIST start toggle and the MBIST_CTRL level, each into a synchronizer of the BIST controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.status"]
+reason = "BIST status bits, held once BIST ends, each into a synchronizer of the TAP"
