@@ -34,7 +34,7 @@ cells in the live-order table alone. `KILL_SLOTS` moves the count by only a few 
 Closed: the specification (doc/), the full RTL of every unit, the self-checking testbench with 9 of its 12 runs passing,
 constraints for the four modes, and the flow through placement.
 
-Open, each listed in `tb/pending` or `signoff/pending`: three testbench runs (`reset_core`, `reset_ring`, `reuse`), mutants and
+Open, each listed in `signoff/pending`: three testbench runs (`reset_core`, `reset_ring`, `reuse`), mutants and
 coverage, clock tree, routing, GDS, the whole sign-off run and the project's own scripts (scan shift simulation, four-state reset
 check, group offsets, SLVT share).
 
