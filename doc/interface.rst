@@ -422,8 +422,8 @@ Ring registers
    * - 0x010 to 0x02F
      - COUNT
      - read
-     - counter *i* of the last snapshot, bits 15:0 at 0x010 + 2\ *i* and bits 31:16 at 0x011 + 2\ *i*; 0 while a snapshot is
-       busy
+     - counter *i* of the last snapshot, bits 15:0 at 0x010 + 2\ *i* and bits 31:16 at 0x011 + 2\ *i*. Reads 0 while a snapshot
+       is busy, and after a ring or core reset until the next snapshot completes
 
 An account write sets the desk and firm of one account in the account table and keeps its kill flag. STATUS bit 1 is 1 from the write
 of ACCT_VALUE until the table holds the new value. Orders whose verdict is before the write of ACCT_VALUE use the old value, orders

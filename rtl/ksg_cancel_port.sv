@@ -248,9 +248,9 @@ module ksg_cancel_port
   assign ev_cancel = cxl_valid;
   assign cq_idle = count_q == 8'd0 && !fetched_q && slot_valid_q == 2'b00;
 
-  a_no_read_when_empty: assert property (@(posedge clk) disable iff (rst) !q_ren || count_q != 8'd0);
-  a_count_in_range: assert property (@(posedge clk) disable iff (rst) count_q <= 8'd128);
-  a_fetch_for_a_word: assert property (@(posedge clk) disable iff (rst)
+  a_no_read_when_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !q_ren || count_q != 8'd0);
+  a_count_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) count_q <= 8'd128);
+  a_fetch_for_a_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !fetch_valid || (slot_valid_q[fetch_slot_q] && !slot_have_q[fetch_slot_q]));
 
 endmodule

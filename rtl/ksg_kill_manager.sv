@@ -577,20 +577,20 @@ module ksg_kill_manager
   assign ev_drop = ack_done && ack_data_q[1:0] == OP_SESSION_DROP;
 
   // checks
-  a_queue_room: assert property (@(posedge clk) disable iff (rst)
+  a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(new_cmd && queue_count == 2'd2 && !dequeue));
 
-  a_record_room: assert property (@(posedge clk) disable iff (rst)
+  a_record_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(enqueue && used == 5'(RECORDS)));
 
-  a_cfg_single: assert property (@(posedge clk) disable iff (rst)
+  a_cfg_single: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cfg_acct_valid && cfg_pending_q));
 
   // A command is acknowledged, and a kill's sweep record queued, at the edge that writes its flag.
-  a_ack_with_flag: assert property (@(posedge clk) disable iff (rst)
+  a_ack_with_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !broadcast_valid || (ack_load && enqueue == broadcast_kill && ack_next[29:27] == ACK_DONE));
 
-  a_done_with_flag: assert property (@(posedge clk) disable iff (rst)
+  a_done_with_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(ack_load && ack_next[29:27] == ACK_DONE) || broadcast_valid);
 
 endmodule

@@ -325,11 +325,11 @@ module ksg_live_bank
   assign read_entry = copy_q ? copy_entry_q : bank_rdata[SWEEP_BITS-1:0];
 
   // entries never share a row in the buffer, and a push always finds a slot
-  a_one_slot_per_row: assert property (@(posedge clk) disable iff (rst) (hit_slot & (hit_slot - 4'd1)) == 4'd0);
-  a_push_has_room: assert property (@(posedge clk) disable iff (rst) !push || push_slot != '0);
+  a_one_slot_per_row: assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit_slot & (hit_slot - 4'd1)) == 4'd0);
+  a_push_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !push || push_slot != '0);
 
   // a sweep match only ever lands on a LIVE handle, so no handle is owed twice for one order
-  a_match_on_live: assert property (@(posedge clk) disable iff (rst)
+  a_match_on_live: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(mt_valid && mt_hit) || {state1[mt_row], state0[mt_row]} == HANDLE_LIVE);
 
 endmodule

@@ -91,9 +91,29 @@ module ksg_live_table
     end
   end
 
+  // The order on the output register is applied one edge ahead of a retire taken at the edge
+  // that samples it. Such a retire names the handle's earlier order, so the acceptance keeps it.
+  logic acc_valid_q;
+  logic [10:0] acc_handle_q;
+
+  always_ff @(posedge clk_lo) begin
+    if (rst) begin
+      acc_valid_q <= 1'b0;
+    end else begin
+      acc_valid_q <= acc_valid;
+    end
+  end
+
+  always_ff @(posedge clk_lo) begin
+    acc_handle_q <= acc_handle;
+  end
+
   // kinds 0 to 2 free a handle, and nothing is retired before the tables are initialized
+  logic [3:0] ret_taken;
+
   for (genvar i = 0; i < 4; i++) begin : g_retire
-    assign ret_apply[i] = ret_valid_q[i] && ret_kind_q[i] != 2'd3 && init_done;
+    assign ret_taken[i] = ret_valid_q[i] && ret_kind_q[i] != 2'd3 && init_done;
+    assign ret_apply[i] = ret_taken[i] && !(acc_valid_q && acc_handle_q == ret_handle_q[i]);
     assign ret_handle[11 * i +: 11] = ret_handle_q[i];
   end
 
@@ -298,11 +318,11 @@ module ksg_live_table
     if (rst) begin
       ev_retire <= '0;
     end else begin
-      ev_retire <= 3'(ret_apply[0]) + 3'(ret_apply[1]) + 3'(ret_apply[2]) + 3'(ret_apply[3]);
+      ev_retire <= 3'(ret_taken[0]) + 3'(ret_taken[1]) + 3'(ret_taken[2]) + 3'(ret_taken[3]);
     end
   end
 
-  a_flush_spacing: assert property (@(posedge clk_hi) disable iff (rst)
+  a_flush_spacing: assert property (@(posedge clk_hi) disable iff (rst !== 1'b0)
     !hold_q || !($past(hold_q) || $past(hold_q, 2) || $past(hold_q, 3)));
 
 endmodule

@@ -217,6 +217,6 @@ module ksg_mbist (
   assign status = {fail, fail_any, done, bist_busy};
 
   // the TAP may sample the status in any cycle after done rises
-  a_status_whole: assert property (@(posedge clk) disable iff (rst) !done || fail_any == (fail != '0));
+  a_status_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0) !done || fail_any == (fail != '0));
 
 endmodule

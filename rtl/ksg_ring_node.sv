@@ -66,6 +66,7 @@ module ksg_ring_node #(
   logic [11:0] acct_index;
   logic acct_busy;
   logic snap_busy;
+  logic snap_held;
   logic error_dropped;
   logic error_lost;
   logic write_acct_value;
@@ -154,7 +155,7 @@ module ksg_ring_node #(
       ADDR_CONFIG: read_value = 16'(KILL_SLOTS);
       default: begin
         // the snapshot is read only while it is held
-        if (count_addr && !snap_busy) begin
+        if (count_addr && snap_held && !snap_busy) begin
           read_value = count_half;
         end else begin
           read_value = '0;
@@ -267,6 +268,15 @@ module ksg_ring_node #(
       snap_busy <= 1'b1;
     end else if (snap_finish) begin
       snap_busy <= 1'b0;
+    end
+  end
+
+  // The snapshot registers sit in the core, so a ring reset hides them until the next snapshot
+  always_ff @(posedge clk) begin
+    if (rst || core_reset_sync) begin
+      snap_held <= 1'b0;
+    end else if (snap_busy && snap_finish) begin
+      snap_held <= 1'b1;
     end
   end
 

@@ -258,6 +258,6 @@ module ksg_sweeper
     end
   end
 
-  a_take_not_with_done: assert property (@(posedge clk) disable iff (rst) !(sw_take && sw_pass_done));
+  a_take_not_with_done: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sw_take && sw_pass_done));
 
 endmodule

@@ -331,11 +331,11 @@ module ksg_verdict
   assign ev_reject = out_valid && !out_verdict[VERDICT_ACCEPT];
 
   // The kill manager may take a table macro only in a cycle in which no order reads it.
-  a_table_free: assert property (@(posedge clk) disable iff (rst)
+  a_table_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(s0_valid && (km_acct_ce || km_sym_ce)));
 
   // An account or symbol flag is written while only the last stage can hold an order that read the old word.
-  a_table_broadcast_stage: assert property (@(posedge clk) disable iff (rst)
+  a_table_broadcast_stage: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(broadcast_account || broadcast_symbol) || (!s0_valid && !s1_valid && !s2_valid));
 
 endmodule
