@@ -4,7 +4,7 @@
 module bisha_ksg
   import ksg_pkg::*;
 #(
-  parameter int KILL_SLOTS = 4
+  parameter int KILL_SLOTS = 2
 ) (
   // clocks, resets and test
   input  logic core_clk,
