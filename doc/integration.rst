@@ -1,0 +1,215 @@
+Integration notes
+=================
+
+``bisha_ksg`` checks every order of one client port group against the kill switches of its firm, desk, account, symbol and
+session, and sends one cancel for each live order under a node once that node is killed. It is a flat ASAP7 block at 1.03125 GHz
+with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
+
+The block is not signed off yet. The layout flow ends at placement, so the views that come from routing do not exist, and every
+figure that needs a routed layout is marked open.
+
+Hand-off views
+--------------
+
+The hand-off views are written into ``build/views/`` by ``make views``, a target that is not yet in the Makefile, so every view
+it makes is open for now. The constraints to hand over are the flat SDC files of the four modes that this target writes, not the
+files under ``constraints/``, which source each other and a helper of the sign-off command.
+
+=========================  ===============================================================  ===================================
+view                       file                                                             state
+=========================  ===============================================================  ===================================
+layout                     ``build/views/bisha_ksg.gds``                                    open, needs routing
+abstract                   ``build/views/bisha_ksg.lef``                                    open, needs routing
+timing model, SS and FF    ``build/views/bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``           open, needs clock tree and routing
+netlist                    ``build/views/bisha_ksg.v``                                      open, needs routing
+parasitics                 ``build/views/bisha_ksg.spef``                                   open, needs routing
+constraints                ``build/views/bisha_ksg_func.sdc``, ``_shift``, ``_capture``,    open, needs the target
+                           ``_bist``
+south pin order            ``constraints/crossbar_pin_order.txt``                           fixed
+shift-group offsets        the table under `Shift-group offsets`_                           to be measured
+=========================  ===============================================================  ===================================
+
+Outline and pins
+----------------
+
+The block is a 1.6:1 rectangle whose long south edge abuts the crossbar. Its size follows the netlist, so the current figure is
+kept in :doc:`floorplan` (section "Outline") and not repeated here. Signals use M1 to M7, while M8 and M9 carry only the supply
+grid, so chip-level routing over the block must stay off those two layers.
+
+=====  =====  ==============================================================================================================
+edge   layer  pins
+=====  =====  ==============================================================================================================
+south  M5     the 538 crossbar pins in the order below, west to east, at an even pitch
+west   M4     ``ring_in_valid``, ``ring_in_data[15:0]``
+east   M4     ``ring_out_valid``, ``ring_out_data[15:0]``
+north  M5     the four clocks, the three resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the other TAP pins,
+              0.48 um apart in the middle of the edge
+=====  =====  ==============================================================================================================
+
+On the south edge every bus runs from bit 0 in the west upwards, in these groups:
+
+==============================================================================================  =====  ====================
+pins, west to east                                                                              count  lies below
+==============================================================================================  =====  ====================
+``ord_in_valid``, ``ord_in_ready``, ``ord_in_data``, ``ord_out_*`` (valid, data, verdict)       267    the verdict pipeline
+retire port *p* = 0 to 3, each ``ret_valid[p]`` then ``ret_data[16p+15:16p]``                   68     the middle
+``kill_valid``, ``kill_ready``, ``kill_data``, ``kill_ack_valid``, ``kill_ack_data``            67     the middle
+exchange port *p* = 0 to 3, each ``cxl_valid[p]``, ``cxl_data[32p+31:32p]``, ``cxl_credit[p]``  136    the cancel queues
+==============================================================================================  =====  ====================
+
+With the four copies side by side, the ring enters each copy in the west and leaves it in the east, so the east pins of one copy
+face the west pins of the next. A frame passes a node in two ring cycles and is served by the first node that sees its hop count
+at 0. Counting the copies from 0 in ring order after the host, copy *k* is therefore reached with hop count *k*.
+
+Clocks
+------
+
+============  ==========  ==============  ==================================================================
+clock         period      modes           relation
+============  ==========  ==============  ==================================================================
+``core_clk``  969.697 ps  func, bist      clocks every port on the south edge
+``ring_clk``  4 ns        func, bist      asynchronous to ``core_clk``
+``scan_clk``  5 ns        shift, capture  the tester's clock, takes the place of ``core_clk`` and ``ring_clk``
+``tap_tck``   20 ns       all             asynchronous to every other clock
+============  ==========  ==============  ==================================================================
+
+Every clock has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps. Every crossing between the asynchronous clocks is a
+toggle handshake behind two-flop synchronizers, bounded by one core period in the functional clocking.
+
+Inside the block the core logic is split into four shift groups with a clock root each. Group 0 holds the verdict pipeline and the
+account and symbol macros, groups 1 and 2 hold the lower and upper four live-order banks (the sweeper is in group 2), and group 3
+holds the kill manager, the cancel ports, the counters and the BIST controller. In functional operation every group root takes
+``core_clk`` through its clock mux, and the ring node takes ``ring_clk``. With ``test_mode`` at 1 the roots take ``scan_clk``
+instead, group 0 directly and groups 1 to 3 through delay lines of 7, 14 and 21 buffer stages, which stagger the shift edges.
+The ring node then shares group 3's line. The lines are in only while ``scan_en`` is 1, so capture edges reach all groups
+together. A clock mux may change its select only while both of its clocks are low, so ``test_mode`` must change only while
+``core_clk``, ``ring_clk`` and ``scan_clk`` are all low. Shift leaves arbitrary state in every flop, so a core and a ring reset
+must follow a return to functional mode.
+
+Resets
+------
+
+Each of the three resets is active low, asynchronous at its pin and synchronized inside the block. ``rst_n`` must be held low for
+at least two core cycles, ``ring_rst_n`` for at least two ring cycles and ``tap_trst_n`` for at least two core cycles. The reset
+pins carry no port budget. Inside the block each is bounded to its synchronizer by one period of its own clock.
+
+``rst_n`` clears the core. Its outputs go quiet from the third edge after the pin is sampled low, and ``ord_in_ready`` and
+``kill_ready`` stay 0 until the tables have been cleared, about 260 core cycles after the release. Retires and credits are
+ignored meanwhile, and every credit counter starts again at 0, so the exchange side must send its credits again after a core
+reset. ``ring_rst_n`` clears only the ring node, and ``tap_trst_n`` only the TAP. The full effect of each reset is specified in
+:doc:`interface`, section "Resets".
+
+Port timing budgets
+-------------------
+
+The specification grants the crossbar side the following share of each period. The figures are external delays, counted from
+the mean clock arrival at the block's registers, and every minimum is 0.
+
+============================  ==============  ==========  ===========
+ports                         modes           input, max  output, max
+============================  ==============  ==========  ===========
+``ord_in_*``, ``kill_*``      func, bist      390 ps      485 ps
+``ord_out_*``                 func, bist                  435 ps
+``ret_*``                     func, bist      485 ps
+``cxl_*``                     func, bist      485 ps      485 ps
+``ring_*``                    func, bist      1.6 ns      1.6 ns
+``tap_*``                     all             5 ns        5 ns
+any other port                func, bist      485 ps      485 ps
+every port but the TAP        shift, capture  1 ns        1 ns
+============================  ==============  ==========  ===========
+
+In shift and capture each port is timed on the root of the group that holds its registers, as listed under
+`Shift-group offsets`_, so the tester must strobe the ports of each group with that group's offset.
+
+The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input and that every output sees 5 fF, with derates of 5% on cells
+and nets and 10% on the macros. Every port that switches has a buffer of its own inside the block. A heavier load or a weaker
+driver on the crossbar side takes time out of these budgets.
+
+Power and supply
+----------------
+
+Power is estimated for two workloads. The functional peak runs a full sweep while an order arrives every cycle and every retire port
+is busy. The scan shift workload toggles every scan flop at half rate with the macros disabled. The block's total power has not
+been measured. The macros are charged the stated figures below, which are estimates at the core clock.
+
+======================  ================  =====  ===========  ============
+macro                   use               count  each, peak   each, shift
+======================  ================  =====  ===========  ============
+``fakeram_256x64``      live-order banks  8      2.0 mW       0.13 mW
+``fakeram7_256x256``    account table     1      5.0 mW       0.13 mW
+``fakeram7_64x256``     symbol flags      1      3.5 mW       0.13 mW
+``fakeregfile_128x64``  cancel queues     4      1.2 mW       0.13 mW
+======================  ================  =====  ===========  ============
+
+The 14 macros come to 29.3 mW in the peak workload and 1.8 mW, their leakage alone, in shift.
+
+The chip's bumps lie on a 50 um grid starting 25 um in from the block's south-west die corner, VDD and VSS alternating in a
+checkerboard. Each bump column has a pair of 10 um M9 straps below it, VDD 6 um west of the bump centre and VSS 6 um east, so every
+bump lands on a strap of its own net. The bumps that land on the block are listed in ``signoff/bumps.toml``, which ``make bumps``
+regenerates from the floorplan. The static drop must stay below 2.4% of the supply at 1.25 times each workload's power. The
+estimate in :doc:`floorplan` (section "Power grid") is about 1.4%, and no layout has been checked yet.
+
+Scan
+----
+
+The block has 16 scan chains, four in each shift group, with chain *c* in group *c*/4 between ``scan_in[c]`` and ``scan_out[c]``.
+The TAP flops are not scanned. The chains are stitched by a later layout stage, and until then ``scan_out`` is driven 0.
+
+Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 5 ns. ``scan_en`` may change only inside a dead cycle, a
+whole ``scan_clk`` period without a pulse before and after the change, because a delayed shift edge still in a line would
+otherwise clock a group once too often. The full protocol is in :doc:`ring_and_test`, section "Scan protocol".
+
+Memory BIST
+-----------
+
+All 14 macros are tested in parallel by a March C- run, started and read through the TAP. The tester selects the MBIST_CTRL
+instruction and shifts a 1 through Update-DR to start the run, then selects MBIST_STATUS, polls it until the done bit is set and
+reads the fail bits. The instruction codes and the status layout are in :doc:`interface`, section "Test access port". The run
+uses the functional clocking, so ``core_clk`` must run and ``rst_n`` must be high. It ends within 4,000 core cycles, and the core
+then restarts as after a core reset, so the exchange side must send its credits again here too.
+
+Shift-group offsets
+-------------------
+
+The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
+successive groups must be at least 300 ps apart at the group flops. The ring root hangs off group 3's line and counts with group 3.
+The delay lines were sized from a pre-layout estimate of the line alone, given in :doc:`ring_and_test`, section "Clock, reset and
+synchronizer wrappers". The offsets will be measured in shift-mode timing on the routed layout, and no figure exists yet.
+
+=========  ===========  ==========================================  ===============  ===============
+group      line stages  ports                                       offset, FF       offset, SS
+=========  ===========  ==========================================  ===============  ===============
+0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  0 (reference)    0 (reference)
+1          7            ``ret_*``, chains 4 to 7                    to be measured   to be measured
+2          14           chains 8 to 11                              to be measured   to be measured
+3          21           ``kill_*``, ``cxl_*``, ``ring_*``, chains   to be measured   to be measured
+                        12 to 15
+=========  ===========  ==========================================  ===============  ===============
+
+Known limitations
+-----------------
+
+* The block is placed but has no clock tree, routing or GDS, so setup and hold, slew, parasitics, power, static drop, DRC and LVS
+  are all open.
+* Synthesis gave about twice the planned 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
+  outline is larger than planned in both directions.
+* The SLVT share and the BIST run on the final netlist have not been checked.
+* The delay-line lengths rest on a pre-layout estimate, and the group offsets are not yet measured.
+* ``scan_out`` is 0 until the chains are stitched, and no scan shift simulation has been run.
+* A testbench run on the core reset still fails, and the message model of the kill and cancel protocol ran past its time
+  limit. Both are listed with the open items in ``signoff/pending``.
+* Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
+  for three cycles.
+* When a pass ends with several waiting releases, ``kill_ready`` stays low while they complete, up to six cycles each.
+* After a handle is reused on the same exchange port, an old queue word can send the new order's cancel early. The cancel is still
+  the only one and on the right port, but that pass's cancels then leave out of ascending order.
+* The four cancel ports share one queue fetch port, so with short words on every port each port fetches only every fourth cycle.
+* ``ring_in_valid`` passes one gate before a register, which leaves 2.4 ns after its 1.6 ns budget.
+* While a BIST run is busy, a capture of MBIST_STATUS may mix bits of two cycles. Once done is set the bits are stable.
+* March C- with a solid background finds no coupling between bits of one word, no retention faults and no faults that need both
+  ports of a cancel queue in one cycle.
+* Counter wrap-around at 2\ :sup:`32` has not been simulated.
+* The symbol flag select, the session flag multiplexer and the decode that feeds ``kill_ready`` are expected to be the longest
+  core paths and have not been timed with a clock tree.
+* The unit assertions check single-cycle conditions only. The kill invariant, the release timing and the sweep record order rest
+  on simulation, and two guards for the cycle in which two synchronizers resolve differently are exercised by no bench.
