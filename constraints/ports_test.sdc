@@ -18,11 +18,11 @@ proc tester_ports {clock_name inputs outputs} {
 # Verdict pipeline
 tester_ports scan_clk_g0 {ord_in_valid ord_in_data[*]} {ord_in_ready ord_out_valid ord_out_data[*] ord_out_verdict[*]}
 
-# Live table with its retire ports
-tester_ports scan_clk_g1 {ret_valid[*] ret_data[*]} {}
+# Live table with its retire ports, and the cancel ports
+tester_ports scan_clk_g3 {ret_valid[*] ret_data[*] cxl_credit[*]} {cxl_valid[*] cxl_data[*]}
 
-# Kill manager and cancel ports
-tester_ports scan_clk_g3 {kill_valid kill_data[*] cxl_credit[*]} {kill_ready kill_ack_valid kill_ack_data[*] cxl_valid[*] cxl_data[*]}
+# Kill manager
+tester_ports scan_clk_g2 {kill_valid kill_data[*]} {kill_ready kill_ack_valid kill_ack_data[*]}
 
 # Ring node, on group 3's own root behind the ring clock mux
 tester_ports scan_clk_ring {ring_in_valid ring_in_data[*]} {ring_out_valid ring_out_data[*]}

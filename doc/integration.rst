@@ -76,9 +76,9 @@ clock         period      modes           relation
 Every clock has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps. Every crossing between the asynchronous clocks is a
 toggle handshake behind two-flop synchronizers, bounded by one core period in the functional clocking.
 
-Inside the block the core logic is split into four shift groups with a clock root each. Group 0 holds the verdict pipeline and the
-account and symbol macros, groups 1 and 2 hold the lower and upper four live-order banks (the sweeper is in group 2), and group 3
-holds the kill manager, the cancel ports, the counters and the BIST controller. In functional operation every group root takes
+Inside the block the core logic is split into four shift groups with a clock root each. Each group holds two of the eight
+live-order banks. Group 0 also holds the verdict pipeline, the flags and the account and symbol macros, group 1 the counters,
+group 2 the kill manager, and group 3 the rest of the live-order table, the sweeper, the cancel ports and the BIST controller. In functional operation every group root takes
 ``core_clk`` through its clock mux, and the ring node takes ``ring_clk``. With ``test_mode`` at 1 the roots take ``scan_clk``
 instead, group 0 directly and groups 1 to 3 through delay lines of 7, 14 and 21 buffer stages, which stagger the shift edges.
 The ring node then shares group 3's line. The lines are in only while ``scan_en`` is 1, so capture edges reach all groups

@@ -42,14 +42,14 @@ Units and their interfaces
      - 0
      - desk, firm and session flag flops and their read multiplexers
    * - ``ksg_kill_manager``
-     - 3
+     - 2
      - kill commands, flag updates (read-modify-write of account and symbol words), acknowledgements, sweep records, release marks,
        account writes from the ring, table initialization
    * - ``ksg_live_table``
-     - 1, 2
+     - 0 to 3
      - eight banks behind four-entry write buffers, handle states and ports, four retire ports
    * - ``ksg_sweeper``
-     - 2
+     - 3
      - pass control, ``KILL_SLOTS`` slots, 8 x ``KILL_SLOTS`` entry comparators, the route of matches to four queues, rescans
    * - ``ksg_cancel_port`` (x4)
      - 3
@@ -58,7 +58,7 @@ Units and their interfaces
      - 3 (ring)
      - frames, configuration registers, the ring side of account writes and counter snapshots
    * - ``ksg_counters``
-     - 3
+     - 1
      - event counters and the core side of counter snapshots
    * - ``ksg_mbist``
      - 3
@@ -72,6 +72,32 @@ Units and their interfaces
    * - ``ksg_clock_gate``, ``ksg_clock_mux``, ``ksg_clock_delay``, ``ksg_sync``, ``ksg_reset_sync``
      -
      - kit cells for clocks and synchronizers
+
+The group column names the shift group whose clock root drives the unit. Groups are chosen by unit so that each holds a
+quarter of the scan flops within 10%, which keeps the peak shift current of the four staggered groups equal. The eight banks
+(1,391 flops each in synthesis run s3) set the grain, so each group takes two banks and the other units fill it up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - group
+     - units
+     - flops (run s3)
+   * - 0
+     - verdict pipeline, flags, banks 0 and 1
+     - 4,067 (+5.3%)
+   * - 1
+     - counters, banks 2 and 3
+     - 3,953 (+2.4%)
+   * - 2
+     - kill manager, banks 4 and 5
+     - 3,705 (-4.1%)
+   * - 3
+     - rest of the live table, sweeper, cancel ports, ring node, BIST controller, reset synchronizers, banks 6 and 7
+     - 3,723 (-3.6%)
+
+The TAP's 81 flops run on ``tap_tck`` and are not scanned.
 
 Every unit takes an active-high synchronous reset. The top gives the functional units ``rst_core`` or'ed with ``bist_busy``, so that a
 BIST run leaves them as after reset; only ``ksg_mbist`` sees ``rst_core`` alone.

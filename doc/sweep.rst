@@ -14,8 +14,8 @@ Handle states
 
 Every handle has a two-bit state (FREE, LIVE, OWED, SENT, encoded as in ``ksg_pkg``) and a two-bit exchange
 port, all in flops. Handle *h* sits in bank *h*\ [2:0], row *h*\ [10:3]. Each bank unit (``ksg_live_bank``)
-keeps its 256 handles as four bit slices over the rows, so every update is a row line of 256 bits. Banks 0 to
-3 run on ``clk_lo`` and banks 4 to 7 on ``clk_hi``.
+keeps its 256 handles as four bit slices over the rows, so every update is a row line of 256 bits. Banks 2\ *g*
+and 2\ *g* + 1 run on the clock root of shift group *g* (``clk_pair``), and the rest of the table on group 3's root.
 
 Four kinds of request reach a handle at one edge. They are applied in this order of priority:
 

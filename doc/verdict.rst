@@ -5,7 +5,7 @@ Three units decide what happens to an order and to a kill command. ``ksg_verdict
 five-cycle pipeline and owns the functional ports of the account and symbol macros. ``ksg_flags`` holds the desk, firm
 and session kill flags in flops. ``ksg_kill_manager`` takes kill commands, writes the flags, acknowledges the commands and
 keeps the sweep records that the sweeper works through. The verdict pipeline and the flags are in shift group 0 beside
-the two table macros, and the kill manager is in shift group 3 above the kill pins. All three run on ``core_clk`` and take
+the two table macros, and the kill manager is in shift group 2. All three run on ``core_clk`` and take
 the synchronous reset ``rst``, which the top drives with the core reset or'ed with ``bist_busy``.
 
 The key idea is that the kill manager never changes a flag behind the pipeline's back. In the cycle in which it writes a

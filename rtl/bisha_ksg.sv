@@ -57,9 +57,9 @@ module bisha_ksg
 );
 
   // The delay lines put the shift groups about 300 ps apart at the FF corner
-  localparam int DELAY_STAGES_G1 = 7;
-  localparam int DELAY_STAGES_G2 = 14;
-  localparam int DELAY_STAGES_G3 = 21;
+  localparam int DELAY_STAGES_G1 = 10;
+  localparam int DELAY_STAGES_G2 = 20;
+  localparam int DELAY_STAGES_G3 = 30;
 
   // shift group clocks
   logic scan_clk_g1;
@@ -221,7 +221,7 @@ module bisha_ksg
   );
 
   ksg_sram_bank u_sram_bank0 (
-    .clk(clk_g1),
+    .clk(clk_g0),
     .test_mode(test_mode),
     .ce(bank_ce[0]),
     .we(bank_we[0]),
@@ -236,7 +236,7 @@ module bisha_ksg
   );
 
   ksg_sram_bank u_sram_bank1 (
-    .clk(clk_g1),
+    .clk(clk_g0),
     .test_mode(test_mode),
     .ce(bank_ce[1]),
     .we(bank_we[1]),
@@ -311,7 +311,7 @@ module bisha_ksg
   );
 
   ksg_sram_bank u_sram_bank6 (
-    .clk(clk_g2),
+    .clk(clk_g3),
     .test_mode(test_mode),
     .ce(bank_ce[6]),
     .we(bank_we[6]),
@@ -326,7 +326,7 @@ module bisha_ksg
   );
 
   ksg_sram_bank u_sram_bank7 (
-    .clk(clk_g2),
+    .clk(clk_g3),
     .test_mode(test_mode),
     .ce(bank_ce[7]),
     .we(bank_we[7]),
@@ -528,7 +528,7 @@ module bisha_ksg
   ksg_kill_manager #(
     .KILL_SLOTS(KILL_SLOTS)
   ) u_kill_manager (
-    .clk(clk_g3),
+    .clk(clk_g2),
     .rst(rst_func),
     .kill_valid(kill_valid),
     .kill_ready(kill_ready),
@@ -606,8 +606,8 @@ module bisha_ksg
   assign cx_handle = {cxl_data[106:96], cxl_data[74:64], cxl_data[42:32], cxl_data[10:0]};
 
   ksg_live_table u_live_table (
-    .clk_lo(clk_g1),
-    .clk_hi(clk_g2),
+    .clk(clk_g3),
+    .clk_pair({clk_g3, clk_g2, clk_g1, clk_g0}),
     .rst(rst_func),
     .init_done(init_done),
     .ret_valid(ret_valid),
@@ -655,7 +655,7 @@ module bisha_ksg
   ksg_sweeper #(
     .KILL_SLOTS(KILL_SLOTS)
   ) u_sweeper (
-    .clk(clk_g2),
+    .clk(clk_g3),
     .rst(rst_func),
     .kq_count(kq_count),
     .kq_level(kq_level),
@@ -827,7 +827,7 @@ module bisha_ksg
   assign ev_handle_busy = ord_out_valid && ord_out_verdict[VERDICT_HANDLE];
 
   ksg_counters u_counters (
-    .clk(clk_g3),
+    .clk(clk_g1),
     .rst(rst_func),
     .ev_order(ev_order),
     .ev_accept(ev_accept),

@@ -1,12 +1,12 @@
 // Live-order table: eight banks with their handle states, the retire ports, the handle check,
 // the write-buffer throttle and flushes, and the read path that feeds the sweeper.
-// Banks 0 to 3 run on clk_lo and banks 4 to 7 on clk_hi. The retire ports, the handle check and
-// the emitters' row fetch run on clk_lo, the sweep issue and read stages on clk_hi.
+// Each pair of banks runs on the root of its own shift group (clk_pair), and the retire ports, the
+// handle check, the emitters' row fetch and the sweep issue and read stages run on clk.
 module ksg_live_table
   import ksg_pkg::*;
 (
-  input  logic clk_lo,
-  input  logic clk_hi,
+  input  logic clk,
+  input  logic [3:0] clk_pair,
   input  logic rst,
   input  logic init_done,
 
@@ -76,7 +76,7 @@ module ksg_live_table
   logic [1:0] ret_kind_q [4];
   logic [10:0] ret_handle_q [4];
 
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       ret_valid_q <= '0;
     end else begin
@@ -84,7 +84,7 @@ module ksg_live_table
     end
   end
 
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       ret_handle_q[i] <= ret_data[16 * i +: 11];
       ret_kind_q[i] <= ret_data[16 * i + 11 +: 2];
@@ -96,7 +96,7 @@ module ksg_live_table
   logic acc_valid_q;
   logic [10:0] acc_handle_q;
 
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       acc_valid_q <= 1'b0;
     end else begin
@@ -104,7 +104,7 @@ module ksg_live_table
     end
   end
 
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     acc_handle_q <= acc_handle;
   end
 
@@ -139,7 +139,7 @@ module ksg_live_table
   logic read_valid_q;
   logic [7:0] read_row_q;
 
-  always_ff @(posedge clk_hi) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid_q <= 1'b0;
       read_valid_q <= 1'b0;
@@ -149,7 +149,7 @@ module ksg_live_table
     end
   end
 
-  always_ff @(posedge clk_hi) begin
+  always_ff @(posedge clk) begin
     issue_row_q <= sw_row;
     read_row_q <= issue_row_q;
   end
@@ -170,7 +170,7 @@ module ksg_live_table
     end
   end
 
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       turn_q <= '0;
       fetch_valid <= '0;
@@ -184,7 +184,7 @@ module ksg_live_table
     end
   end
 
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (fetch_grant[p]) begin
         fetch_row_q <= fetch_row[8 * p +: 8];
@@ -207,11 +207,7 @@ module ksg_live_table
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic bank_clk;
 
-    if (b < 4) begin : g_lo
-      assign bank_clk = clk_lo;
-    end else begin : g_hi
-      assign bank_clk = clk_hi;
-    end
+    assign bank_clk = clk_pair[b / 2];
 
     ksg_live_bank #(
       .BANK(b)
@@ -265,7 +261,7 @@ module ksg_live_table
     end
   end
 
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       chk_busy <= 1'b0;
     end else begin
@@ -297,7 +293,7 @@ module ksg_live_table
 
   assign flush = sw_read && gap_q == 2'd0 && urgent != '0;
 
-  always_ff @(posedge clk_hi) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       hold_q <= 1'b0;
       gap_q <= '0;
@@ -314,7 +310,7 @@ module ksg_live_table
   end
 
   // retire events, every retire of kinds 0 to 2
-  always_ff @(posedge clk_lo) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       ev_retire <= '0;
     end else begin
@@ -322,7 +318,7 @@ module ksg_live_table
     end
   end
 
-  a_flush_spacing: assert property (@(posedge clk_hi) disable iff (rst !== 1'b0)
+  a_flush_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !hold_q || !($past(hold_q) || $past(hold_q, 2) || $past(hold_q, 3)));
 
 endmodule
