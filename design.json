@@ -87,7 +87,7 @@
       "+test=reset_ring",
       "+test=reset_tap",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_sram_bank3",
+      "+test=bist_fault +sram_fault=2",
       "+test=one_bank",
       "+test=reuse",
       "+test=release",

@@ -513,10 +513,10 @@ Each reset acts on its own domain. No port accepts a transfer while the logic be
      - effect
    * - ``rst_n``
      - Clears the core: every handle FREE, every flag clear, sweep records, write buffers, cancel queues, credits and counters empty,
-       BIST status cleared and a running BIST stopped. Outputs ``ord_out_valid``, ``kill_ack_valid`` and ``cxl_valid`` are 0 and
-       ``ord_in_ready`` and ``kill_ready`` are 0 from the third edge after ``rst_n`` is sampled low (the reset synchronizer takes
-       two) until the initialization after reset has cleared the account table and symbol flags (about 260 cycles after ``rst_n``
-       rises). ``rst_n`` must be held low for at least two core cycles. Retires and credits are
+       BIST status cleared and a running BIST stopped. From the third edge after ``rst_n`` is sampled low (the reset
+       synchronizer takes two), ``ord_out_valid``, ``kill_ack_valid`` and ``cxl_valid`` are 0 until reset ends, and
+       ``ord_in_ready`` and ``kill_ready`` are 0 until the initialization after reset has cleared the account table and symbol
+       flags (about 260 cycles after ``rst_n`` rises). At the two edges before, all five may still show the traffic in flight. ``rst_n`` must be held low for at least two core cycles. Retires and credits are
        ignored meanwhile. The ring keeps its registers; STATUS bit 0 falls, an account write in flight is lost (ERROR bit 1) and a
        snapshot in flight ends with the snapshot registers cleared. A BIST start that the TAP sent before the reset is not replayed.
    * - ``ring_rst_n``

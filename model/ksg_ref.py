@@ -415,7 +415,8 @@ class Case:
 # Directed cases
 
 def case_one_bank(seed):
-    """Every handle in bank 0 while sweeps run back to back, then the rows all live and four more orders."""
+    """Every handle in bank 0 while sweeps run back to back, then the rows all live and four more orders; then
+    buffered rows of bank 5 read by a pass, and retires of a neighbouring row during the read of a matched one."""
     c = Case("one_bank", seed)
     c.credit_auto(0xF)
     rows = list(range(256))
@@ -450,6 +451,46 @@ def case_one_bank(seed):
     c.kill(SESSION, 10)
     c.sync()
     c.cancel_check(CHECK_ORDERED, limit=12000)
+    c.snap_check()
+
+    # The four handles first hold orders under symbol 5000, which stay in the macro after their retires. The
+    # new orders on them wait in the write buffer while the pass reads the live rows below, so the pass must
+    # read their rows from the buffer and find no match.
+    c.note(4, "a pass over bank 5 reads rows whose new orders are still in the write buffer")
+    late = [row * 8 + 5 for row in range(250, 254)]
+    for port, handle in enumerate(late):
+        c.order(handle, 40, 140 + port, 5000, port)
+    c.sync()
+    for port, handle in enumerate(late):
+        c.retire(port, handle, kind=0)
+    c.wait(8)
+    for row in range(256):
+        if row * 8 + 5 not in late:
+            c.order(row * 8 + 5, 41, 144 + row % 4, 5001, row % 4)
+    c.sync()
+    c.mark()
+    c.kill(SYMBOL, 5000)
+    c.wait(20)
+    for port, handle in enumerate(late):
+        c.order(handle, 42, 148 + port, 5002, port)
+    c.wait(7)
+    c.retire(1, late[1], kind=0)
+    c.order(late[1], 43, 152, 5003, 3)
+    c.sync()
+    c.cancel_check(CHECK_SET, limit=4000)
+
+    c.note(5, "retires of a neighbouring row on every cycle of a pass leave the match of row 34 of bank 0 alone")
+    c.retire(0, 34 * 8, kind=0)
+    c.retire(1, 42 * 8, kind=0)
+    c.wait(8)
+    c.order(34 * 8, 44, 156, 5100, 2)
+    c.sync()
+    c.mark()
+    for _ in range(320):
+        c.retire(1, 42 * 8, kind=0)
+    c.kill(SYMBOL, 5100)
+    c.sync()
+    c.cancel_check(CHECK_SET, limit=4000)
     c.snap_check()
     return c
 
@@ -624,6 +665,22 @@ def case_release(seed):
                                    (OP_KILL, SYMBOL, 900, 12), (OP_KILL, SESSION, 77, 4), (OP_DROP, 3, 78, 4)):
         c.command(op, level, node, max_latency=bound)
         c.sync()
+
+    c.note(7, "a symbol killed during a pass and released while its sweep waits")
+    for i in range(4):
+        c.order(c.free_handle(), 56, 400 + i, 760, i)
+    c.sync()
+    c.mark()
+    c.kill(DESK, 201)
+    c.wait(30)
+    c.kill(SYMBOL, 760)
+    c.sync()
+    c.release(SYMBOL, 760, waits=True, min_latency=100)
+    c.sync(releases=True)
+    c.cancel_check(CHECK_ORDERED)
+    for i in range(4):
+        c.order(c.free_handle(), 56, 400 + i, 760, i)
+    c.sync()
     c.snap_check()
     return c
 
@@ -689,21 +746,23 @@ def case_rmw(seed):
 
 
 def case_starve(seed):
-    """Port 3 without credits and its queue full while kills on the other ports go on; then the credit limit."""
+    """Port 1 without credits and its queue full while kills on the other ports go on; then the credit limit; then
+    port 3 with its queue full and a rescan."""
     c = Case("starve", seed)
-    c.credit_auto(0b0111)
+    c.credit_auto(0b1101)
     c.account(500, 60, 40)
     for i in range(8):
         c.account(501 + i, 61 + i, 41 + i)
     c.account(509, 69, 49)
+    c.account(510, 70, 50)
 
-    c.note(1, "DR-6: an order of port 3 in every row, orders of ports 0 to 2 in most rows")
-    port3 = [row * 8 + row % 8 for row in range(256)]
-    for handle in port3:
-        c.order(handle, 90, 500, 1000, 3)
+    c.note(1, "DR-6: an order of port 1 in every row, orders of ports 0, 2 and 3 in most rows")
+    starved = [row * 8 + (row + 2) % 8 for row in range(256)]
+    for handle in starved:
+        c.order(handle, 90, 500, 1000, 1)
     for row in range(240):
         i = row % 8
-        c.order(row * 8 + (row + 3) % 8, 91 + i, 501 + i, 1001 + i, row % 3)
+        c.order(row * 8 + (row + 3) % 8, 91 + i, 501 + i, 1001 + i, (0, 2, 3)[row % 3])
     c.sync()
     c.mark()
     c.kill(FIRM, 40)
@@ -717,10 +776,10 @@ def case_starve(seed):
     c.bound(C_QUEUE_FULL, 1)
     c.snap_check()
 
-    c.note(2, "credits return to port 3: each owed cancel leaves once, ascending within each pass")
+    c.note(2, "credits return to port 1: each owed cancel leaves once, ascending within each pass")
     c.credit_auto(0xF)
     c.cancel_check(CHECK_SET, limit=12000, descents=3)
-    for i, handle in enumerate(port3):
+    for i, handle in enumerate(starved):
         c.retire(i % 4, handle, kind=0)
     c.wait(80)
 
@@ -729,7 +788,7 @@ def case_starve(seed):
     c.model.credits[3] = 0
     c.credit(3, 300)
     c.wait(320)
-    for handle in port3:
+    for handle in starved:
         c.order(handle, 99, 509, 1009, 3)
     c.sync()
     c.mark()
@@ -739,6 +798,23 @@ def case_starve(seed):
     c.credit(3, 1)
     c.cancel_check(CHECK_SET, limit=4000, descents=3)
     c.credit_auto(0xF)
+    c.snap_check()
+
+    c.note(4, "port 3 starved with an order in every row, its queue full, then credits and a rescan")
+    for i, handle in enumerate(starved):
+        c.retire(i % 4, handle, kind=0)
+    c.wait(80)
+    for handle in starved:
+        c.order(handle, 120, 510, 1010, 3)
+    c.sync()
+    c.mark()
+    # Port 3 keeps the credits that the automatic return left it, so its queue fills only once they are spent.
+    c.credit_auto(0b0111)
+    c.kill(FIRM, 50)
+    c.sync()
+    c.wait(2000)
+    c.credit_auto(0xF)
+    c.cancel_check(CHECK_SET, limit=12000, descents=3)
     c.snap_check()
     return c
 

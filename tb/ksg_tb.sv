@@ -80,6 +80,7 @@ module ksg_tb;
   `include "ksg_tb_traffic.svh"
   `include "ksg_tb_cases.svh"
   `include "ksg_tb_runs.svh"
+  `include "ksg_tb_model.svh"
 
   // every run starts from all three resets
   task automatic bench_start();

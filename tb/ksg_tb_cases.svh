@@ -160,4 +160,12 @@
     if (name == "reuse") edge_collisions();
     core_drain(200, 20000);
     snapshot_check({"case ", name, " end"});
+
+    // The models' cases expect every port at zero credits and every handle free, which only a reset gives.
+    if (name == "release") begin
+      for (int p = 0; p < 4; p++) credit_auto[p] = 0;
+      core_reset(24);
+      wait_live(2000);
+      model_cases();
+    end
   endtask

@@ -80,7 +80,9 @@
     end
 
     // outputs in cycle e
-    if (judge_core && !reset_cycle) begin
+    // The reset synchronizer holds the core out of reset for two more edges after the one that samples rst_n low,
+    // so outputs are judged again from the third edge after it.
+    if (judge_core && (reset_edge < 0 || e - reset_edge > 2)) begin
       x_check("ord_in_ready", ord_in_ready);
       x_check("kill_ready", kill_ready);
       x_check("ord_out_valid", ord_out_valid);

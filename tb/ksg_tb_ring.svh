@@ -364,6 +364,8 @@
         fail($sformatf("%s: counter %0d is %0d, expected %0d to %0d", label, i, value, low, high));
       snap_values[i] = value;
     end
+    $display("%s: passes %0d, flush cycles %0d, stale skips %0d, full-queue words %0d", label, snap_values[C_PASSES],
+             snap_values[C_FLUSHES], snap_values[C_STALE], snap_values[C_QUEUE_FULL]);
     count_bounds_default();
   endtask
 

@@ -135,8 +135,6 @@
     $display("workload: %0d orders, %0d accepted, %0d live at the end of the window", count[C_ORDERS], count[C_ACCEPTED],
              busy_list.size());
     run_drain_and_count("workload");
-    $display("workload: passes %0d, flush cycles %0d, stale skips %0d, full-queue words %0d", snap_values[C_PASSES],
-             snap_values[C_FLUSHES], snap_values[C_STALE], snap_values[C_QUEUE_FULL]);
     if (snap_values[C_PASSES] * kill_slots < count[C_KILLS] + count[C_DROPS])
       fail($sformatf("workload: %0d passes can't have swept %0d kills with %0d slots", snap_values[C_PASSES],
                      count[C_KILLS] + count[C_DROPS], kill_slots));
@@ -420,9 +418,12 @@
     tap_check_bypass(4'h0);
     tap_check_bypass(4'h3);
     tap_check_bypass(4'hA);
+    tap_pause_walk();
     tap_ir(IR_MBIST_CTRL, captured);
     tap_dr(1, 64'h0, out);
-    core_wait(2500);
+    // snapshots under full traffic, where the low bytes of the fast counters wrap during the copy
+    repeat (8) snapshot_check("reset_tap under traffic");
+    core_wait(500);
     mbist_status(status);
     if (status !== 17'b010) fail($sformatf("reset_tap: MBIST_STATUS %05h after the TAP reset, expected done and kept", status));
     run_drain_and_count("reset_tap");
@@ -487,7 +488,23 @@
     run_drain_and_count("bist");
   endtask
 
-  // BIST with a stuck bit in one macro: fail, with that macro's bit alone
+  // macro instance names in the order of the MBIST_STATUS fail bits
+  function automatic string macro_name(int bit_index);
+    if (bit_index < 8) return $sformatf("u_sram_bank%0d", bit_index);
+    if (bit_index == 8) return "u_sram_account";
+    if (bit_index == 9) return "u_sram_symbol";
+    return $sformatf("u_sram_queue%0d", bit_index - 10);
+  endfunction
+
+  function automatic bit text_within(string text, string name);
+    if (text.len() == 0 || text.len() > name.len()) return 0;
+    for (int start = 0; start + text.len() <= name.len(); start++)
+      if (name.substr(start, start + text.len() - 1) == text) return 1;
+    return 0;
+  endfunction
+
+  // BIST with a stuck bit in every macro whose instance name contains the +sram_fault text: fail, with
+  // exactly the bits of those macros
   task automatic run_bist_fault();
     logic [16:0] status;
     logic [16:0] expect_status;
@@ -495,10 +512,7 @@
     int took;
     expect_status = 17'b110;
     if (!$value$plusargs("sram_fault=%s", fault)) fail("bist_fault: no +sram_fault given");
-    for (int i = 0; i < 8; i++) if (fault == $sformatf("u_sram_bank%0d", i)) expect_status[3 + i] = 1;
-    if (fault == "u_sram_account") expect_status[11] = 1;
-    if (fault == "u_sram_symbol") expect_status[12] = 1;
-    for (int i = 0; i < 4; i++) if (fault == $sformatf("u_sram_queue%0d", i)) expect_status[13 + i] = 1;
+    for (int i = 0; i < 14; i++) if (text_within(fault, macro_name(i))) expect_status[3 + i] = 1;
     if (expect_status[16:3] == 0) fail($sformatf("bist_fault: +sram_fault=%s names no macro", fault));
     mbist_run(6000, status, took);
     if (status !== expect_status) fail($sformatf("bist_fault: status %05h, expected %05h", status, expect_status));

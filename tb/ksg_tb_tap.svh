@@ -80,6 +80,53 @@
       fail($sformatf("TAP: instruction %h shifts %04h, BYPASS gives %04h", code, out[15:0], {pattern[14:0], 1'b0}));
   endtask
 
+  // IDCODE again through every pause state: Capture to Exit1 with no shift, Pause held, and Exit2 both ways
+  task automatic tap_pause_walk();
+    logic tdo;
+    logic [3:0] captured;
+    logic [31:0] out;
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, IR_IDCODE[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_ir_current = IR_IDCODE;
+    if (captured[1:0] !== 2'b01) fail($sformatf("TAP: Capture-IR through Pause-IR gave %b, expected 01 in bits 1:0", captured));
+
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 0, tdo);
+      out[i] = tdo;
+      if (i == 15) begin
+        tap_step(0, 0, tdo);
+        tap_step(0, 0, tdo);
+        tap_step(1, 0, tdo);
+        tap_step(0, 0, tdo);
+      end
+    end
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (out !== IDCODE) fail($sformatf("TAP: IDCODE through Pause-DR %08h, expected %08h", out, IDCODE));
+  endtask
+
   task automatic mbist_status(output logic [16:0] status);
     logic [3:0] captured;
     logic [63:0] out;
