@@ -112,7 +112,6 @@
   // More words than the queue, its read register and both word slots hold: the lost rows are rescanned once
   // the port is idle, and the port's cancels stay in ascending handle order.
   task automatic model_rescan();
-    int id;
     int rows;
     rows = 160;
     cancel_mark();
@@ -188,7 +187,9 @@
     int kill_command;
     int release_command;
     int waited;
-    for (int offset = 244; offset < 276; offset += 2) begin
+    int marked;
+    marked = 0;
+    for (int offset = 248; offset < 264; offset++) begin
       kill_command = cmds.size() + command_queue.size();
       queue_command(OP_KILL, SESSION, MODEL_SESSION + 11, ST_DONE);
       core_sync(0, 2000);
@@ -198,7 +199,9 @@
       core_sync(1, 4000);
       waited = cmds[release_command].a - cmds[release_command].c;
       $display("model release at pass end: offset %0d, acknowledged after %0d cycles", offset, waited);
+      if (waited > ACK_FLOP_BOUND) marked++;
     end
+    if (marked == 0 || marked == 16) fail("model release at pass end: the releases did not straddle the end of the pass");
   endtask
 
   task automatic model_cases();

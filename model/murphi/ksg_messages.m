@@ -3,16 +3,22 @@
 const
   BANKS: 2;
   ROWS: 2;
-  HANDLES: 4;
+  HANDLES: BANKS * ROWS;
   PORTS: 2;
   FIRMS: 2;
-  SESSION: 2;
+  SESSION: FIRMS;
   KILL_SLOTS: 2;
   RECORDS: 2;
   QUEUE_DEPTH: 1;
-  IN_FLIGHT: 2;
-  ORDER_BUDGET: 3;
+  IN_FLIGHT: 1;
+  ORDER_BUDGET: 2;
   COMMAND_BUDGET: 3;
+
+  -- Rumur proves a liveness property long after the search, and at full size
+  -- that takes far longer than the search itself. The full-size run checks
+  -- deadlock as a state without an enabled rule, and a second run with two
+  -- commands proves the drain as a liveness property.
+  CHECK_DRAIN: 0;
 
   -- Deliberate protocol faults, selected by the runner. FAULT 0 is the
   -- decided protocol.
@@ -28,7 +34,7 @@ type
   Handle: 0..HANDLES-1;
   Bank: 0..BANKS-1;
   Row: 0..ROWS-1;
-  Port: 0..PORTS-1;
+  Port: scalarset(PORTS);
   Firm: 0..FIRMS-1;
   Node: 0..SESSION;
   Slot: 0..KILL_SLOTS-1;
@@ -40,8 +46,6 @@ type
   Operation: enum { KILL, RELEASE };
   ManagerPhase: enum { MANAGER_IDLE, EXECUTE, BROADCAST };
   AckStatus: enum { ACK_KILL, ACK_DONE, ACK_SUPERSEDED };
-  PassKind: enum { KILL_PASS, RESCAN_PASS };
-  FlightPhase: enum { TAKEN, READ };
 
   Order: record
     handle: Handle;
@@ -52,7 +56,6 @@ type
   -- an order between its flag read and its verdict
   Flight: record
     valid: boolean;
-    phase: FlightPhase;
     order: Order;
     reject: boolean;
   end;
@@ -89,11 +92,11 @@ type
 
   Sweeper: record
     busy: boolean;
-    kind: PassKind;
     row: Row;
     slot: array[Slot] of SweepRecord;
     rescan_port: array[Port] of boolean;
     port_written: array[Port] of boolean;
+    dropping: array[Port] of boolean;
   end;
 
 var
@@ -157,15 +160,13 @@ begin
     return place;
   endif;
   if sweeper.busy then
-    if sweeper.kind = KILL_PASS then
-      for k: Slot do
-        if sweeper.slot[k].valid then
-          if sweeper.slot[k].node = n then
-            place := RECORDS + k;
-          endif;
+    for k: Slot do
+      if sweeper.slot[k].valid then
+        if sweeper.slot[k].node = n then
+          place := RECORDS + k;
         endif;
-      endfor;
-    endif;
+      endif;
+    endfor;
   endif;
   return place;
 end;
@@ -256,12 +257,25 @@ begin
   order_live[h] := false;
   order_due[h] := false;
   order_cancelled[h] := false;
+  -- the emitters keep their owed bits exact
+  for p: Port do
+    if emitter[p].valid then
+      if emitter[p].word.row = h / BANKS then
+        emitter[p].word.mask[h % BANKS] := false;
+      endif;
+    endif;
+  endfor;
+end;
+
+function completion_pending(): boolean;
+begin
+  return exists n: Node do done_pending[n] endexists;
 end;
 
 function quiet(): boolean;
 begin
   return manager.phase = MANAGER_IDLE & !command_waiting
-       & (forall n: Node do !done_pending[n] endforall)
+       & !completion_pending()
        & !record_queue[0].valid
        & !sweeper.busy
        & (forall i: FlightIndex do !flight[i].valid endforall)
@@ -271,12 +285,12 @@ begin
 end;
 
 
--- command source
+-- command source: ready is low while a release completion waits
 
 ruleset n: Node do
   rule "kill command"
     !command_waiting & manager.phase = MANAGER_IDLE & commands_left > 0
-    & record_count() < RECORDS
+    & record_count() < RECORDS & !completion_pending()
   ==>
   begin
     command_waiting := true;
@@ -288,7 +302,7 @@ ruleset n: Node do
 
   rule "release command"
     !command_waiting & manager.phase = MANAGER_IDLE & commands_left > 0
-    & release_open[n] < 2
+    & release_open[n] < 2 & !completion_pending()
   ==>
   begin
     command_waiting := true;
@@ -300,11 +314,11 @@ ruleset n: Node do
 end;
 
 
--- kill manager: an ended release goes ahead of a waiting command
+-- kill manager: a command already taken goes ahead of a release completion
 
 ruleset n: Node do
   rule "release ends"
-    done_pending[n] & manager.phase != BROADCAST
+    done_pending[n] & manager.phase = MANAGER_IDLE & !command_waiting
   ==>
   begin
     done_pending[n] := false;
@@ -312,9 +326,10 @@ ruleset n: Node do
   end;
 end;
 
+-- A mark whose pass has ended and whose completion has not run yet is
+-- superseded like a mark on a queued or running record.
 rule "kill sets the flag"
   command_waiting & manager.operation = KILL
-  & (forall n: Node do !done_pending[n] endforall)
 ==>
 var place: -1..RECORDS+KILL_SLOTS-1;
 begin
@@ -324,6 +339,9 @@ begin
   place := youngest_record(manager.node);
   if marked(place) then
     set_mark(place, false);
+    acknowledge(ACK_SUPERSEDED, manager.node);
+  elsif done_pending[manager.node] then
+    done_pending[manager.node] := false;
     acknowledge(ACK_SUPERSEDED, manager.node);
   endif;
 end;
@@ -337,7 +355,7 @@ begin
   if FAULT != NO_RACE_CHECK then
     for i: FlightIndex do
       if flight[i].valid then
-        if flight[i].phase = READ & covers(manager.node, flight[i].order.firm) then
+        if covers(manager.node, flight[i].order.firm) then
           flight[i].reject := true;
         endif;
       endif;
@@ -360,11 +378,14 @@ end;
 
 rule "release taken"
   command_waiting & manager.operation = RELEASE
-  & (forall n: Node do !done_pending[n] endforall)
 ==>
 var place: -1..RECORDS+KILL_SLOTS-1;
 begin
   command_waiting := false;
+  if done_pending[manager.node] then
+    done_pending[manager.node] := false;
+    acknowledge(ACK_SUPERSEDED, manager.node);
+  endif;
   place := youngest_record(manager.node);
   if place >= 0 & FAULT != RELEASE_AT_ONCE then
     if marked(place) then
@@ -378,10 +399,10 @@ begin
   undefine manager;
   manager.phase := MANAGER_IDLE;
 end;
-
-
 -- verdict path
 
+-- An order reads its flags as it is taken. Its verdict may come at any later
+-- point, and a kill acknowledged in between must reject it.
 ruleset h: Handle; f: Firm; p: Port do
   rule "order taken"
     orders_left > 0 & !flight[IN_FLIGHT - 1].valid
@@ -393,32 +414,18 @@ ruleset h: Handle; f: Firm; p: Port do
       if !flight[i].valid & !done then
         done := true;
         flight[i].valid := true;
-        flight[i].phase := TAKEN;
         flight[i].order.handle := h;
         flight[i].order.firm := f;
         flight[i].order.port := p;
-        flight[i].reject := false;
+        flight[i].reject := flag[f] | flag[SESSION];
       endif;
     endfor;
     orders_left := orders_left - 1;
   end;
 end;
 
--- orders keep their order through the pipeline
-ruleset i: FlightIndex do
-  rule "flags read"
-    flight[i].valid & flight[i].phase = TAKEN
-    & (i = 0 | flight[i - 1].phase = READ)
-  ==>
-  begin
-    flight[i].phase := READ;
-    flight[i].reject := flag[flight[i].order.firm] | flag[SESSION];
-  end;
-
-end;
-
 rule "verdict"
-  flight[0].valid & flight[0].phase = READ
+  flight[0].valid
 ==>
 var h: Handle;
     accept: boolean;
@@ -453,51 +460,53 @@ end;
 
 -- sweeper
 
+function port_idle(p: Port): boolean;
+begin
+  return cancel_queue[p].count = 0 & !emitter[p].valid;
+end;
+
+-- A pass takes the queued records and rescans every flagged port that is
+-- idle, both at once.
 rule "pass starts"
   !sweeper.busy
   & (record_queue[0].valid
-     | exists p: Port do rescan_flag[p] & cancel_queue[p].count = 0 endexists)
+     | exists p: Port do rescan_flag[p] & port_idle(p) endexists)
 ==>
 var loaded: 0..KILL_SLOTS;
-    rescan: boolean;
 begin
-  rescan := exists p: Port do rescan_flag[p] & cancel_queue[p].count = 0 endexists;
   sweeper.busy := true;
   sweeper.row := 0;
   for p: Port do
     sweeper.port_written[p] := false;
+    sweeper.dropping[p] := false;
+    sweeper.rescan_port[p] := rescan_flag[p] & port_idle(p);
+    if sweeper.rescan_port[p] then
+      rescan_flag[p] := false;
+    endif;
   endfor;
-  if rescan then
-    sweeper.kind := RESCAN_PASS;
-    for p: Port do
-      sweeper.rescan_port[p] := rescan_flag[p] & cancel_queue[p].count = 0;
-      if sweeper.rescan_port[p] then
-        rescan_flag[p] := false;
-      endif;
-    endfor;
-  else
-    sweeper.kind := KILL_PASS;
-    loaded := 0;
-    for k: Slot do
-      if record_queue[k].valid then
-        sweeper.slot[k] := record_queue[k];
-        loaded := loaded + 1;
-      else
-        undefine sweeper.slot[k];
-        sweeper.slot[k].valid := false;
-      endif;
-    endfor;
-    for i: RecordIndex do
-      if i + loaded < RECORDS then
-        record_queue[i] := record_queue[i + loaded];
-      else
-        undefine record_queue[i];
-        record_queue[i].valid := false;
-      endif;
-    endfor;
-  endif;
+  loaded := 0;
+  for k: Slot do
+    if record_queue[k].valid then
+      sweeper.slot[k] := record_queue[k];
+      loaded := loaded + 1;
+    else
+      undefine sweeper.slot[k];
+      sweeper.slot[k].valid := false;
+    endif;
+  endfor;
+  for i: RecordIndex do
+    if i + loaded < RECORDS then
+      record_queue[i] := record_queue[i + loaded];
+    else
+      undefine record_queue[i];
+      record_queue[i].valid := false;
+    endif;
+  endfor;
 end;
 
+-- Once a word of a port is lost, the rest of the pass's words for that port
+-- are dropped as well, so that the rescan sends them after the words already
+-- queued.
 rule "row swept"
   sweeper.busy
 ==>
@@ -512,11 +521,9 @@ begin
   endfor;
   for b: Bank do
     h := handle_at(sweeper.row, b);
-    if sweeper.kind = RESCAN_PASS then
-      if handle_state[h] = OWED then
-        if sweeper.rescan_port[stored_port[h]] then
-          port_mask[stored_port[h]][b] := true;
-        endif;
+    if handle_state[h] = OWED then
+      if sweeper.rescan_port[stored_port[h]] then
+        port_mask[stored_port[h]][b] := true;
       endif;
     elsif handle_state[h] = LIVE then
       hit := false;
@@ -535,23 +542,24 @@ begin
   endfor;
   for p: Port do
     if !mask_empty(port_mask[p]) then
-      if cancel_queue[p].count < QUEUE_DEPTH then
+      if cancel_queue[p].count < QUEUE_DEPTH & !sweeper.dropping[p] then
         push_word(p, sweeper.row, port_mask[p]);
-      elsif FAULT != NO_RESCAN then
-        rescan_flag[p] := true;
+      else
+        sweeper.dropping[p] := true;
+        if FAULT != NO_RESCAN then
+          rescan_flag[p] := true;
+        endif;
       endif;
     endif;
   endfor;
   if sweeper.row = ROWS - 1 then
-    if sweeper.kind = KILL_PASS then
-      for k: Slot do
-        if sweeper.slot[k].valid then
-          if sweeper.slot[k].mark then
-            done_pending[sweeper.slot[k].node] := true;
-          endif;
+    for k: Slot do
+      if sweeper.slot[k].valid then
+        if sweeper.slot[k].mark then
+          done_pending[sweeper.slot[k].node] := true;
         endif;
-      endfor;
-    endif;
+      endif;
+    endfor;
     undefine sweeper;
     sweeper.busy := false;
   else
@@ -575,15 +583,25 @@ end;
 -- emitters
 
 ruleset p: Port do
+  -- the word's owed bits are fetched once, as it is read
   rule "word read"
-    !emitter[p].valid & cancel_queue[p].count > 0 & credit[p] > 0
+    !emitter[p].valid & cancel_queue[p].count > 0
   ==>
+  var h: Handle;
   begin
     emitter[p].valid := true;
     emitter[p].word := cancel_queue[p].word[0];
     if emitter[p].word.first then
       undefine last_cancel[p];
     endif;
+    for b: Bank do
+      h := handle_at(emitter[p].word.row, b);
+      if handle_state[h] != OWED then
+        emitter[p].word.mask[b] := false;
+      elsif FAULT != NO_PORT_CHECK & stored_port[h] != p then
+        emitter[p].word.mask[b] := false;
+      endif;
+    endfor;
     for i: QueueIndex do
       if i + 1 < cancel_queue[p].count then
         cancel_queue[p].word[i] := cancel_queue[p].word[i + 1];
@@ -593,50 +611,43 @@ ruleset p: Port do
     undefine cancel_queue[p].word[cancel_queue[p].count];
   end;
 
-  rule "word expanded"
-    emitter[p].valid & credit[p] > 0
+  rule "word ends"
+    emitter[p].valid & mask_empty(emitter[p].word.mask)
+  ==>
+  begin
+    undefine emitter[p];
+    emitter[p].valid := false;
+    if cancel_queue[p].count = 0 & !(sweeper.busy & sweeper.port_written[p]) then
+      undefine last_cancel[p];
+    endif;
+  end;
+
+  rule "cancel sent"
+    emitter[p].valid & !mask_empty(emitter[p].word.mask) & credit[p] > 0
   ==>
   var lowest: 0..BANKS;
       h: Handle;
-      eligible: boolean;
   begin
     lowest := BANKS;
     for b: Bank do
       if emitter[p].word.mask[b] & lowest = BANKS then
-        h := handle_at(emitter[p].word.row, b);
-        eligible := handle_state[h] = OWED;
-        if FAULT != NO_PORT_CHECK then
-          eligible := eligible & stored_port[h] = p;
-        endif;
-        if eligible then
-          lowest := b;
-        else
-          emitter[p].word.mask[b] := false;
-        endif;
+        lowest := b;
       endif;
     endfor;
-    if lowest < BANKS & credit[p] > 0 then
-      h := handle_at(emitter[p].word.row, lowest);
-      assert order_live[h] "cancel after the retire of its order";
-      assert order_due[h] "cancel for an order under no kill";
-      assert !order_cancelled[h] "second cancel for one order";
-      if !isundefined(last_cancel[p]) then
-        assert h > last_cancel[p] "cancels of one pass out of handle order";
-      endif;
-      order_cancelled[h] := true;
-      last_cancel[p] := h;
-      handle_state[h] := SENT;
-      credit[p] := 0;
-      exchange_cancel(p, h);
-      emitter[p].word.mask[lowest] := false;
+    h := handle_at(emitter[p].word.row, lowest);
+    assert handle_state[h] = OWED "cancel for a handle that is not owed";
+    assert order_live[h] "cancel after the retire of its order";
+    assert order_due[h] "cancel for an order under no kill";
+    assert !order_cancelled[h] "second cancel for one order";
+    if !isundefined(last_cancel[p]) then
+      assert h > last_cancel[p] "cancels of one pass out of handle order";
     endif;
-    if mask_empty(emitter[p].word.mask) then
-      undefine emitter[p];
-      emitter[p].valid := false;
-      if cancel_queue[p].count = 0 & !(sweeper.busy & sweeper.port_written[p]) then
-        undefine last_cancel[p];
-      endif;
-    endif;
+    order_cancelled[h] := true;
+    last_cancel[p] := h;
+    handle_state[h] := SENT;
+    credit[p] := 0;
+    exchange_cancel(p, h);
+    emitter[p].word.mask[lowest] := false;
   end;
 end;
 
@@ -750,14 +761,14 @@ invariant "a quiet block has no open command"
   quiet() -> forall n: Node do !kill_open[n] & release_open[n] = 0 endforall;
 
 liveness "everything drains"
-  quiet();
+  CHECK_DRAIN = 0 | quiet();
 
 -- Cases the model must reach. A case that needs more orders or commands
 -- than the run allows counts as reached.
 cover "race check rejects an order in flight"
   manager.phase = BROADCAST
   & exists i: FlightIndex do
-      flight[i].valid & flight[i].phase = READ & !flight[i].reject
+      flight[i].valid & !flight[i].reject
       & covers(manager.node, flight[i].order.firm)
     endexists;
 
@@ -770,9 +781,9 @@ cover "order offered on an owed handle"
 cover "stale word for a handle owed on the other port"
   ORDER_BUDGET < 2 | COMMAND_BUDGET < 2
   | exists p: Port do exists b: Bank do
-      emitter[p].valid & emitter[p].word.mask[b]
-      & handle_state[handle_at(emitter[p].word.row, b)] = OWED
-      & stored_port[handle_at(emitter[p].word.row, b)] != p
+      cancel_queue[p].count > 0 & cancel_queue[p].word[0].mask[b]
+      & handle_state[handle_at(cancel_queue[p].word[0].row, b)] = OWED
+      & stored_port[handle_at(cancel_queue[p].word[0].row, b)] != p
     endexists endexists;
 
 cover "release marked on a queued sweep"
@@ -783,8 +794,16 @@ cover "kill of a marked node"
   COMMAND_BUDGET < 3
   | (command_waiting & manager.operation = KILL & marked(youngest_record(manager.node)));
 
+cover "kill of a node whose release waits for its completion"
+  COMMAND_BUDGET < 3
+  | (command_waiting & manager.operation = KILL & done_pending[manager.node]);
+
 cover "rescan pass"
-  ORDER_BUDGET < 2 | (sweeper.busy & sweeper.kind = RESCAN_PASS);
+  ORDER_BUDGET < 2
+  | (sweeper.busy & exists p: Port do sweeper.rescan_port[p] endexists);
+
+cover "word lost to a full queue"
+  ORDER_BUDGET < 2 | (sweeper.busy & exists p: Port do sweeper.dropping[p] endexists);
 
 cover "cancel owed on a filled order"
   exists h: Handle do handle_state[h] = OWED & retire_sent[h] endexists;

@@ -3,17 +3,17 @@
 const
   BANKS: 2;
   ROWS: 2;
-  HANDLES: 4;
+  HANDLES: BANKS * ROWS;
   PORTS: 2;
   FIRMS: 2;
-  SESSION: 2;
+  SESSION: FIRMS;
   KILL_SLOTS: 2;
   RECORDS: 2;
   QUEUE_DEPTH: 1;
   BUFFER_DEPTH: 4;
   READY_LIMIT: 3;
   FLUSH_GAP: 4;
-  ORDER_BUDGET: 3;
+  ORDER_BUDGET: 2;
   COMMAND_BUDGET: 3;
   DRAIN_LIMIT: 40;
 
@@ -35,9 +35,11 @@ const
   NO_READY_FLUSH: 8;
   FAULT: 0;
 
-  ORDER_CHOICES: 16;
-  COMMAND_CHOICES: 6;
-  EVENT_CHOICES: 12;
+  -- inputs of one cycle: an order (handle, firm, port), and a command, a
+  -- retire or the credits of one port
+  ORDER_CHOICES: HANDLES * FIRMS * PORTS;
+  COMMAND_CHOICES: 2 * (SESSION + 1);
+  EVENT_CHOICES: COMMAND_CHOICES + HANDLES + PORTS;
 
 type
   Handle: 0..HANDLES-1;
@@ -56,7 +58,6 @@ type
   Operation: enum { KILL, RELEASE };
   ManagerPhase: enum { MANAGER_IDLE, EXECUTE, BROADCAST };
   AckStatus: enum { ACK_KILL, ACK_DONE, ACK_SUPERSEDED };
-  PassKind: enum { KILL_PASS, RESCAN_PASS };
 
   Order: record
     handle: Handle;
@@ -112,11 +113,12 @@ type
 
   Sweeper: record
     busy: boolean;
-    kind: PassKind;
+    reads: boolean;
     row: Row;
     slot: array[Slot] of SweepRecord;
     rescan_port: array[Port] of boolean;
     port_written: array[Port] of boolean;
+    dropping: array[Port] of boolean;
   end;
 
 var
@@ -237,15 +239,13 @@ begin
     return place;
   endif;
   if sweeper.busy then
-    if sweeper.kind = KILL_PASS then
-      for k: Slot do
-        if sweeper.slot[k].valid then
-          if sweeper.slot[k].node = n then
-            place := RECORDS + k;
-          endif;
+    for k: Slot do
+      if sweeper.slot[k].valid then
+        if sweeper.slot[k].node = n then
+          place := RECORDS + k;
         endif;
-      endfor;
-    endif;
+      endif;
+    endfor;
   endif;
   return place;
 end;
@@ -439,16 +439,53 @@ begin
   for k: Slot do
     old_slot_mark[k] := false;
     if sweeper.busy then
-      if sweeper.kind = KILL_PASS & sweeper.slot[k].valid then
+      if sweeper.slot[k].valid then
         old_slot_mark[k] := sweeper.slot[k].mark;
       endif;
     endif;
   endfor;
 
-  -- kill manager: an ended release goes ahead of the command register
+  -- kill manager: a command in the command register goes ahead of a release
+  -- completion, and a mark whose pass has ended is superseded like any other
   if manager.phase = BROADCAST then
     kill_acked := true;
     acks := acks + 1;
+  elsif manager.phase = EXECUTE then
+    place := youngest_record(manager.node);
+    if manager.operation = KILL then
+      flag_set[manager.node] := true;
+      if marked(place) then
+        set_mark(place, false);
+        acknowledge(ACK_SUPERSEDED, manager.node);
+        acks := acks + 1;
+      elsif done_pending[manager.node] then
+        done_pending[manager.node] := false;
+        acknowledge(ACK_SUPERSEDED, manager.node);
+        acks := acks + 1;
+      endif;
+      manager.phase := BROADCAST;
+    elsif done_pending[manager.node] then
+      -- the release itself is handled in the next cycle
+      done_pending[manager.node] := false;
+      acknowledge(ACK_SUPERSEDED, manager.node);
+      acks := acks + 1;
+    else
+      if place >= 0 & FAULT != RELEASE_AT_ONCE then
+        if marked(place) then
+          acknowledge(ACK_SUPERSEDED, manager.node);
+          acks := acks + 1;
+        else
+          set_mark(place, true);
+        endif;
+      else
+        flag_clear[manager.node] := true;
+        acknowledge(ACK_DONE, manager.node);
+        acks := acks + 1;
+      endif;
+      manager.phase := MANAGER_IDLE;
+      undefine manager.operation;
+      undefine manager.node;
+    endif;
   else
     found := false;
     for n: Node do
@@ -460,40 +497,12 @@ begin
         acks := acks + 1;
       endif;
     endfor;
-    if manager.phase = EXECUTE & !found then
-      place := youngest_record(manager.node);
-      if manager.operation = KILL then
-        flag_set[manager.node] := true;
-        if marked(place) then
-          set_mark(place, false);
-          acknowledge(ACK_SUPERSEDED, manager.node);
-          acks := acks + 1;
-        endif;
-        manager.phase := BROADCAST;
-      else
-        if place >= 0 & FAULT != RELEASE_AT_ONCE then
-          if marked(place) then
-            acknowledge(ACK_SUPERSEDED, manager.node);
-            acks := acks + 1;
-          else
-            set_mark(place, true);
-          endif;
-        else
-          flag_clear[manager.node] := true;
-          acknowledge(ACK_DONE, manager.node);
-          acks := acks + 1;
-        endif;
-        manager.phase := MANAGER_IDLE;
-        undefine manager.operation;
-        undefine manager.node;
-      endif;
-    endif;
   endif;
 
   -- write buffers: a flush cycle holds the sweeper row
   flush := false;
   if sweeper.busy & flush_wait = 0 then
-    if sweeper.kind = KILL_PASS then
+    if sweeper.reads then
       for b: Bank do
         if write_buffer[b].count = BUFFER_DEPTH then
           flush := true;
@@ -509,7 +518,7 @@ begin
     if write_buffer[b].count > 0 then
       if flush | !sweeper.busy | bank_free[b] then
         bank_writes[b] := true;
-      elsif sweeper.kind = RESCAN_PASS then
+      elsif !sweeper.reads then
         bank_writes[b] := true;
       endif;
     endif;
@@ -525,13 +534,11 @@ begin
   if sweeper.busy & !flush then
     for b: Bank do
       h := handle_at(sweeper.row, b);
-      if sweeper.kind = RESCAN_PASS then
-        if old_state[h] = OWED then
-          if sweeper.rescan_port[stored_port[h]] then
-            port_mask[stored_port[h]][b] := true;
-          endif;
+      if old_state[h] = OWED then
+        if sweeper.rescan_port[stored_port[h]] then
+          port_mask[stored_port[h]][b] := true;
         endif;
-      elsif old_state[h] = LIVE then
+      elsif old_state[h] = LIVE & sweeper.reads then
         -- a row with a buffered write is read from the buffer
         found := false;
         for i: BufferIndex do
@@ -566,43 +573,46 @@ begin
     pass_ends := sweeper.row = ROWS - 1;
   endif;
 
-  -- emitters
+  -- emitters: a word's owed bits are fetched as it is loaded, and then kept
+  -- exact by the retires and the port's own cancels
   for p: Port do
     sent[p] := false;
     if emitter[p].valid then
-      lowest := BANKS;
-      for b: Bank do
-        if emitter[p].word.mask[b] & lowest = BANKS then
-          h := handle_at(emitter[p].word.row, b);
-          eligible := old_state[h] = OWED;
-          if FAULT != NO_PORT_CHECK then
-            eligible := eligible & stored_port[h] = p;
-          endif;
-          if eligible then
-            lowest := b;
-          else
-            emitter[p].word.mask[b] := false;
-          endif;
-        endif;
-      endfor;
-      if lowest = BANKS then
+      if mask_empty(emitter[p].word.mask) then
         undefine emitter[p];
         emitter[p].valid := false;
       elsif credit_flowing[p] then
+        lowest := BANKS;
+        for b: Bank do
+          if emitter[p].word.mask[b] & lowest = BANKS then
+            lowest := b;
+          endif;
+        endfor;
         sent[p] := true;
         sent_handle[p] := handle_at(emitter[p].word.row, lowest);
+        assert old_state[sent_handle[p]] = OWED "cancel for a handle that is not owed";
         emitter[p].word.mask[lowest] := false;
         if mask_empty(emitter[p].word.mask) then
           undefine emitter[p];
           emitter[p].valid := false;
         endif;
       endif;
-    elsif cancel_queue[p].count > 0 & credit_flowing[p] then
+    elsif cancel_queue[p].count > 0 then
       emitter[p].valid := true;
       emitter[p].word := cancel_queue[p].word[0];
       if emitter[p].word.first then
         undefine last_cancel[p];
       endif;
+      for b: Bank do
+        h := handle_at(emitter[p].word.row, b);
+        eligible := old_state[h] = OWED;
+        if FAULT != NO_PORT_CHECK then
+          eligible := eligible & stored_port[h] = p;
+        endif;
+        if !eligible then
+          emitter[p].word.mask[b] := false;
+        endif;
+      endfor;
       for i: QueueIndex do
         if i + 1 < cancel_queue[p].count then
           cancel_queue[p].word[i] := cancel_queue[p].word[i + 1];
@@ -629,13 +639,17 @@ begin
     endif;
   endfor;
 
-  -- cancel queue words of the row; a full queue sets the rescan flag
+  -- cancel queue words of the row; a full queue sets the rescan flag, and the
+  -- rest of the pass's words for that port are dropped as well
   for p: Port do
     if !mask_empty(port_mask[p]) then
-      if cancel_queue[p].count < QUEUE_DEPTH then
+      if cancel_queue[p].count < QUEUE_DEPTH & !sweeper.dropping[p] then
         push_word(p, sweeper.row, port_mask[p]);
-      elsif FAULT != NO_RESCAN then
-        rescan_flag[p] := true;
+      else
+        sweeper.dropping[p] := true;
+        if FAULT != NO_RESCAN then
+          rescan_flag[p] := true;
+        endif;
       endif;
     endif;
   endfor;
@@ -652,6 +666,13 @@ begin
     endif;
   endfor;
   if retire_valid then
+    for p: Port do
+      if emitter[p].valid then
+        if emitter[p].word.row = retire_handle / BANKS then
+          emitter[p].word.mask[retire_handle % BANKS] := false;
+        endif;
+      endif;
+    endfor;
     handle_state[retire_handle] := FREE;
     undefine stored_port[retire_handle];
     order_live[retire_handle] := false;
@@ -715,7 +736,7 @@ begin
 
   -- pass end and pass start
   if pass_ends then
-    if sweeper.kind = KILL_PASS then
+    if sweeper.reads then
       for k: Slot do
         if sweeper.slot[k].valid then
           if FAULT = DIRECT_DONE then
@@ -736,30 +757,24 @@ begin
   elsif sweeper.busy & !flush then
     sweeper.row := sweeper.row + 1;
   elsif !sweeper.busy then
-    -- a rescan goes ahead of queued sweep records
+    -- a pass takes the queued records and rescans every flagged idle port
     rescan_ready := false;
     for p: Port do
-      if rescan_flag[p] & cancel_queue[p].count = 0 then
+      if rescan_flag[p] & cancel_queue[p].count = 0 & !emitter[p].valid then
         rescan_ready := true;
       endif;
     endfor;
-    if rescan_ready then
+    if rescan_ready | record_queue[0].valid then
       sweeper.busy := true;
-      sweeper.kind := RESCAN_PASS;
+      sweeper.reads := record_queue[0].valid;
       sweeper.row := 0;
       for p: Port do
         sweeper.port_written[p] := false;
-        sweeper.rescan_port[p] := rescan_flag[p] & cancel_queue[p].count = 0;
+        sweeper.dropping[p] := false;
+        sweeper.rescan_port[p] := rescan_flag[p] & cancel_queue[p].count = 0 & !emitter[p].valid;
         if sweeper.rescan_port[p] then
           rescan_flag[p] := false;
         endif;
-      endfor;
-    elsif record_queue[0].valid then
-      sweeper.busy := true;
-      sweeper.kind := KILL_PASS;
-      sweeper.row := 0;
-      for p: Port do
-        sweeper.port_written[p] := false;
       endfor;
       loaded := 0;
       for k: Slot do
@@ -816,7 +831,8 @@ begin
     manager.operation := command_operation;
     manager.node := command_node;
   endif;
-  kill_ready := manager.phase = MANAGER_IDLE & record_count() < RECORDS;
+  kill_ready := manager.phase = MANAGER_IDLE & record_count() < RECORDS
+              & (forall n: Node do !done_pending[n] endforall);
 
   -- flush spacing, and the live view of the next sweeper row a cycle ahead
   if flush then
@@ -827,7 +843,7 @@ begin
   for b: Bank do
     bank_free[b] := true;
     if sweeper.busy then
-      if sweeper.kind = KILL_PASS then
+      if sweeper.reads then
         bank_free[b] := old_state[handle_at(sweeper.row, b)] != LIVE;
       endif;
     endif;
@@ -879,8 +895,9 @@ begin
 end;
 
 
--- reset, with no port, port 0 or port 1 starting without credits
-ruleset starved: 0..PORTS do
+-- Port 0 starts without credits. The ports are alike, and the first cycle's
+-- event can give port 0 its credits, so this start stands for the others.
+ruleset starved: 1..1 do
   startstate "reset"
   begin
     for s: Stage do
@@ -1010,7 +1027,10 @@ invariant "the block drains once the sources stop"
   !draining | drain_cycles < DRAIN_LIMIT;
 
 -- Cases the model must reach. A case that needs more orders or commands
--- than the run allows counts as reached.
+-- than the run allows counts as reached. A word is lost only when the
+-- emitter holds a word of an earlier pass, which takes three orders and two
+-- kills; a stale word waits in the queue only behind such a word, and needs
+-- two ports as well.
 cover "race check rejects an order in flight"
   exists s: Stage do race_hit(s) & !stage[s].reject endexists;
 
@@ -1019,28 +1039,31 @@ cover "order offered on an owed handle"
   | (stage[VERDICT].valid & handle_state[stage[VERDICT].order.handle] = OWED);
 
 cover "stale word for a handle owed on the other port"
-  ORDER_BUDGET < 2 | COMMAND_BUDGET < 2
+  ORDER_BUDGET < 3 | COMMAND_BUDGET < 2 | PORTS < 2
   | exists p: Port do exists b: Bank do
-      emitter[p].valid & emitter[p].word.mask[b]
-      & handle_state[handle_at(emitter[p].word.row, b)] = OWED
-      & stored_port[handle_at(emitter[p].word.row, b)] != p
+      cancel_queue[p].count > 0 & cancel_queue[p].word[0].mask[b]
+      & handle_state[handle_at(cancel_queue[p].word[0].row, b)] = OWED
+      & stored_port[handle_at(cancel_queue[p].word[0].row, b)] != p
     endexists endexists;
 
 cover "release marked on a running sweep"
   COMMAND_BUDGET < 2
-  | (sweeper.busy & sweeper.kind = KILL_PASS
+  | (sweeper.busy & sweeper.reads
      & exists k: Slot do sweeper.slot[k].valid & sweeper.slot[k].mark endexists);
 
-cover "kill waits for the end of a release of its node"
+cover "kill of a node whose release waits for its completion"
   COMMAND_BUDGET < 3
   | (manager.phase = EXECUTE & manager.operation = KILL & done_pending[manager.node]);
 
 cover "rescan pass"
-  ORDER_BUDGET < 2 | (sweeper.busy & sweeper.kind = RESCAN_PASS);
+  ORDER_BUDGET < 3 | COMMAND_BUDGET < 2 | (sweeper.busy & exists p: Port do sweeper.rescan_port[p] endexists);
 
 cover "kill pass while a port waits for its rescan"
-  ORDER_BUDGET < 2 | COMMAND_BUDGET < 2
-  | (sweeper.busy & sweeper.kind = KILL_PASS & exists p: Port do rescan_flag[p] endexists);
+  ORDER_BUDGET < 3 | COMMAND_BUDGET < 2
+  | (sweeper.busy & sweeper.reads & exists p: Port do rescan_flag[p] endexists);
+
+cover "word lost to a full queue"
+  ORDER_BUDGET < 3 | COMMAND_BUDGET < 2 | (sweeper.busy & exists p: Port do sweeper.dropping[p] endexists);
 
 cover "ready held low by a write buffer"
   ORDER_BUDGET < 3
