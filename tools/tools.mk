@@ -4,6 +4,9 @@
 SYNTH_EFFORT ?= medium
 export SYNTH_EFFORT
 
+# laypnr's own steps, which the stages call as hooks
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # synthesis OUT_DIR: netlist, reports and the stages that guide eqcheck
 define synthesize
 	mkdir -p $(1)
@@ -15,6 +18,11 @@ endef
 define layout
 	mkdir -p $(FLOW_DIR)
 	laypnr -threads $(THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+# layout view CORNER: one corner's Liberty (and at SS the LEF abstract) in a session of its own
+define layout_view
+	VIEW_CORNER=$(1) laypnr -threads $(THREADS) -exit flow/views.tcl > $(FLOW_DIR)/views_$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/views_$(1).log; exit 1; }
 endef
 
 # layout check MODE: the placed database against one mode's constraints
