@@ -21,10 +21,12 @@ export SYNTH_VT := $(FLOW_VT)
 export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
 
 include tools/tools.mk
+include tools/checks.mk
 -include model/model.mk
 
-.PHONY: synth scan floorplan pdn place ci-flow equivalence early check-floorplan test-check-floorplan \
-	bumps power-views picture signoff-bench clean-flow
+.PHONY: synth scan floorplan pdn global_place stitch place cts repair grt route final gds views ci-flow equivalence equivalence-route early check-floorplan test-check-floorplan \
+	bumps power-views picture picture-route signoff-bench signoff clean-flow \
+	vt-share start-utilization reset-x-rtl reset-x-netlist own-checks test-own-checks
 
 # Stages, each restartable from its own checkpoint
 
@@ -44,9 +46,56 @@ pdn: $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl
 	$(call layout,pdn)
 
+global_place: $(FLOW_DIR)/global_place.odb
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/pdn.odb flow/global_place.tcl
+	$(call layout,global_place)
+
+stitch: $(FLOW_DIR)/stitch.odb
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/global_place.odb flow/stitch.tcl
+	$(call layout,stitch)
+
 place: $(FLOW_DIR)/place.odb
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb flow/place.tcl
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/stitch.odb flow/place.tcl
 	$(call layout,place)
+
+cts: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl
+	$(call layout,cts)
+
+repair: $(FLOW_DIR)/repair.odb
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/cts.odb flow/repair.tcl $(SDC_FILES)
+	$(call layout,repair)
+
+grt: $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/repair.odb flow/grt.tcl
+	$(call layout,grt)
+
+route: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb flow/route.tcl
+	$(call layout,route)
+
+final: $(FLOW_DIR)/final.spef
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/route.odb flow/final.tcl $(SDC_FILES)
+	$(call layout,final)
+
+# GDS merged from the routed DEF, the kit's cell GDS and empty fakeram cells
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+VT_TAGS = $(foreach vt,$(FLOW_VT),$(if $(filter SLVT,$(vt)),SL,$(if $(filter LVT,$(vt)),L,R)))
+gds: $(FLOW_DIR)/views/$(TOP).gds
+$(FLOW_DIR)/views/$(TOP).gds: $(FLOW_DIR)/route.odb flow/gds.py
+	mkdir -p $(FLOW_DIR)/views
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/route.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) --allow-empty '^fake' \
+	  > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+# Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC per mode
+views: gds final
+	$(call layout_view,slow)
+	$(call layout_view,fast)
+	cp $(FLOW_DIR)/final.spef $(FLOW_DIR)/views/$(TOP).spef
+	ls -l $(FLOW_DIR)/views
 
 # CI: the flow through placement, held to every mode's constraints
 ci-flow: place
@@ -57,6 +106,9 @@ ci-flow: place
 
 equivalence: place
 	$(call equivalence,$(FLOW_DIR)/place.v)
+
+equivalence-route: final
+	$(call equivalence,$(FLOW_DIR)/views/$(TOP).v)
 
 # Sign-off
 
@@ -71,18 +123,90 @@ early: place power-views
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/place.def
 
 signoff-bench: power-views
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+
+# The whole sign-off: every stage to the hand-off views, the command in both power
+# workloads, one after the other since each takes about 30 GB, then the own checks.
+# Four jobs keep a run of this size within the machine's memory.
+SIGNOFF_JOBS ?= 4
+signoff: views power-views
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D workload=shift || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Floorplan and scan targets
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --floorplan $(FLOW_DIR)/floorplan.def
+	python3 scripts/check_chains.py $(FLOW_DIR)/place.def
 
 test-check-floorplan:
 	python3 tests/test_check_floorplan.py
+	python3 tests/test_check_chains.py
+
+# Own checks on the latest layout stage, for what sign-off does not measure
+
+CHECKS_DIR ?= build/checks
+# the stage whose DEF was written last, and the netlist written last
+CHECK_STAGE ?= $(basename $(notdir $(firstword $(shell ls -t $(wildcard $(foreach stage,route grt repair cts place,$(FLOW_DIR)/$(stage).def)) 2>/dev/null))))
+CHECK_NETLIST ?= $(firstword $(shell ls -t $(wildcard $(FLOW_DIR)/views/$(TOP).v $(foreach stage,route grt repair cts place,$(FLOW_DIR)/$(stage).v)) 2>/dev/null))
+# parasitics for the group offsets: the final extraction if it is newer than the
+# routed DEF, else a routed DEF is extracted here and a placed one estimated
+FINAL_SPEF = $(shell test $(FLOW_DIR)/final.spef -nt $(FLOW_DIR)/route.def 2>/dev/null && echo $(FLOW_DIR)/final.spef)
+CHECK_SPEF_SS ?= $(if $(filter route,$(CHECK_STAGE)),$(FINAL_SPEF))
+CHECK_SPEF_FF ?= $(if $(filter route,$(CHECK_STAGE)),$(FINAL_SPEF))
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_CHAINS ?= $(FLOW_DIR)/chains.txt
+SCAN_PROTOCOL ?= dead_cycle
+SCAN_DUT ?= $(TOP)
+RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
+RESET_X_TOP ?= rtl/bisha_ksg.sv
+RESET_X_NETLIST ?= $(CHECK_NETLIST)
+RESET_X_TIE_OFF ?=
+OWN_CHECKS := vt-share start-utilization group-offsets-SS group-offsets-FF reset-x-rtl reset-x-netlist scan-shift-SS scan-shift-FF
+
+vt-share:
+	python3 scripts/vt_share.py $(FLOW_DIR)/$(CHECK_STAGE).def
+
+start-utilization:
+	python3 scripts/start_utilization.py $(FLOW_DIR)/$(CHECK_STAGE).def $(FLOW_DIR)/floorplan.def
+
+group-offsets-%:
+	THREADS=4 python3 scripts/group_offsets.py --corner $* --def $(FLOW_DIR)/$(CHECK_STAGE).def $(if $(CHECK_SPEF_$*),--spef $(CHECK_SPEF_$*)) \
+	  --work $(CHECKS_DIR)
+
+reset-x-rtl:
+	$(call reset_x_rtl,$(RESET_X_DIR)/rtl,$(RESET_X_TOP))
+
+reset-x-netlist:
+	$(call reset_x_netlist,$(RESET_X_DIR)/netlist,$(RESET_X_NETLIST),$(RESET_X_TIE_OFF))
+
+scan-shift-%:
+	$(call scan_shift,$(SCAN_DIR),$(SCAN_NETLIST),$(SCAN_CHAINS),$*,$(SCAN_PROTOCOL),$(SCAN_DUT))
+
+# Every own check runs, each into CHECK.out and CHECK.rc, before the summary judges them
+own-checks:
+	mkdir -p $(CHECKS_DIR)
+	echo "inputs: $(FLOW_DIR)/$(CHECK_STAGE).def, $(CHECK_NETLIST), $(SCAN_CHAINS), parasitics $(or $(sort $(CHECK_SPEF_SS) $(CHECK_SPEF_FF)),extracted or estimated)" \
+	  > $(CHECKS_DIR)/inputs.txt
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.out 2>&1; echo $$? > $(CHECKS_DIR)/$$check.rc; \
+	done
+	python3 scripts/own_checks_summary.py $(CHECKS_DIR) $(OWN_CHECKS)
+
+test-own-checks:
+	status=0; for test in vt_share start_utilization group_offsets reset_x scan_shift; do \
+	  python3 tests/test_$$test.py || status=1; \
+	done; exit $$status
 
 picture: place
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	PICTURE_STAGE=place PICTURE_WIDTH=1100 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+picture-route: route
+	PICTURE_STAGE=route PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_route.log; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

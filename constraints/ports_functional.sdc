@@ -41,3 +41,11 @@ set_input_delay {*}$core -max 485 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 485 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# With scan_en at 0 every scan flop loads D, so no SI pin is sampled, and the
+# scan outputs show only the chain ends. The scan ports' setup is therefore
+# false here and their hold stays timed. In shift these paths need up to
+# 450 ps of hold buffers at SS behind the delay lines, which would otherwise
+# have to fit into the functional port budget as well.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -14,13 +14,12 @@ source constraints/crossings_test.sdc
 
 # While scan_en is 1 every scan flop loads its SI pin, so its D pin is never
 # sampled. Liberty keeps an unconditioned check on D, which would turn the
-# stagger between groups into a hold requirement on functional paths. Paths
-# into the D pins of a group that start on another group's clock, tester
-# ports on that clock included, are therefore false. Chains never leave their
-# group, so the shift paths into SI stay timed.
-set group_clocks {0 scan_clk_g0 1 scan_clk_g1 2 scan_clk_g2 3 {scan_clk_g3 scan_clk_ring}}
-dict for {group own} $group_clocks {
-  set others [get_clocks [lsearch -all -inline -not -regexp [concat {*}[dict values $group_clocks]] ^([join $own |])$]]
-  set unsampled [get_pins -of_objects [all_registers -clock [get_clocks $own] -cells] -filter "lib_pin_name == D"]
-  set_false_path -from $others -to $unsampled
-}
+# stagger between groups, and the tester's idle functional inputs, into hold
+# requirements on functional paths. The D checks of the scan flops are
+# therefore off in this mode. Chains never leave their group, so the shift
+# paths into SI stay timed.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+
+# The tester strobes only scan_out while scan_en is 1, so the functional
+# outputs are not compared in this mode and stay timed in capture.
+set_false_path -to [get_ports {ord_in_ready ord_out_valid ord_out_data[*] ord_out_verdict[*] kill_ready kill_ack_valid kill_ack_data[*] cxl_valid[*] cxl_data[*] ring_out_valid ring_out_data[*]}]

@@ -1,5 +1,8 @@
 # Placed design against one mode's constraints: unconstrained endpoints, macros and supplies
 
+# These checks need no fast corner. With one corner loaded, a constraint on
+# the SS library cells also matches every cell that it names.
+set view_corner slow
 source flow/setup.tcl
 read_db $flow_dir/place.odb
 read_sdc constraints/$::env(CHECK_MODE).sdc

@@ -29,7 +29,7 @@ set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set core_space 1.08
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+hook tracks
 
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
@@ -59,7 +59,7 @@ proc macro_size {name} {
 
 # place_macro puts the pins on tracks, which can push a macro flush with an
 # edge a few nanometres out of the core: step it back in where that happens.
-proc put_macro {name x y orientation} {
+proc put_macro {name x y orientation {nudge 0.0}} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set core [$block getCoreArea]
@@ -75,6 +75,12 @@ proc put_macro {name x y orientation} {
     }
     set x [expr {$x - $right - 0.024 * ($right > 0)}]
     set y [expr {$y - $top - 0.024 * ($top > 0)}]
+  }
+  if {$nudge != 0.0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[lindex $location 0] + round($nudge * $dbu)}] [lindex $location 1]
   }
   $inst setPlacementStatus FIRM
 }
@@ -116,13 +122,17 @@ set north_gap_low [expr {[lindex $pair_x 1] + $pair_width}]
 set north_gap_high [lindex $pair_x 2]
 
 # Cancel queues: two mirrored pairs in the south-east, port 3 furthest east
+# Mirrored, a register file gets the M5 track 16 nm inside its pin edge,
+# where the via's M4 enclosure reaches the macro's supply bar and obstruction.
+# Moved 20 nm west, the mirrored ones see the track 10 nm outside the pin, as
+# the unmirrored ones do.
 set queue [macro_of u_sram_queue0]
 lassign [macro_size $queue] queue_width queue_height
 set queue_channel 12.0
 set queue_pair [expr {2 * $queue_width + $queue_channel}]
 set queue_y [expr {$core_bottom + 12.0}]
 foreach pair {0 1} x [list [expr {$core_right - 2 * $queue_pair - $halo}] [expr {$core_right - $queue_pair}]] {
-  put_macro [macro_of u_sram_queue[expr {2 * $pair}]] $x $queue_y MY
+  put_macro [macro_of u_sram_queue[expr {2 * $pair}]] $x $queue_y MY -0.020
   put_macro [macro_of u_sram_queue[expr {2 * $pair + 1}]] [expr {$x + $queue_width + $queue_channel}] $queue_y R0
 }
 

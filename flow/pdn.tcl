@@ -24,15 +24,22 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2
 
 # Bumps lie on a 50 um grid from (25, 25) on the die, VDD where the column and
 # row numbers add up to an even number. A straight strap under a column would
-# join both rails, so each column gets a pair: VDD west of the bump centre,
-# VSS east of it, each 10 um wide with 2 um between them.
+# join both rails, so each column gets a pair of bundles: VDD west of the bump
+# centre, VSS east of it. The deck allows M9 wires of 2 um at most, so each
+# bundle is two 2 um straps on a 4.4 um pitch (the grid builder drops a third
+# strap at closer spacing), and VSS lies 12 um east of VDD.
 set bump_pitch 50.0
 set bump_origin 25.0
-set strap_width 10.0
-set strap_gap 2.0
+set strap_count 2
+set strap_width 2.0
+set strap_pitch 4.4
+set rail_offset 12.0
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set m9_offset [expr {$bump_origin - $strap_gap / 2 - $strap_width / 2 - $core_left}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $bump_pitch -offset $m9_offset
+for {set strap 0} {$strap < $strap_count} {incr strap} {
+  set centre [expr {$bump_origin - $rail_offset / 2 + ($strap - ($strap_count - 1) / 2.0) * $strap_pitch}]
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$rail_offset - $strap_width}] \
+    -pitch $bump_pitch -offset [expr {$centre - $core_left}]
+}
 
 # Cut pitches keep the V6 and V8 arrays within the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,4 +1,4 @@
-# Picture of the placed layout for the README, drawn by OpenROAD from the DEF
+# Picture of a layout stage for the README, drawn by OpenROAD from its DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,9 +8,10 @@ foreach vt $::env(FLOW_VT) {
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(FLOW_DIR)/place.def
+set stage $::env(PICTURE_STAGE)
+read_def $::env(FLOW_DIR)/$stage.def
 
 # Cells by their upper shapes and the macros, without the supplies and names
-save_image -width 1100 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-  -display_option {Layers/M4 false} -display_option {Layers/M5 false} runs/bisha_ksg_place.png
+  -display_option {Layers/M4 false} -display_option {Layers/M5 false} runs/bisha_ksg_$stage.png

@@ -1,18 +1,12 @@
-# Placement: port buffers, global placement, repair and legalization
+# Placement: repair and legalization of the stitched design
 
 source flow/setup.tcl
-read_stage pdn
+read_stage stitch
 
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 set reports $flow_dir/reports
 file mkdir $reports
-
-buffer_ports
-
-# Global placement, timing-driven and with room for routes
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-write_stage global_place
 
 estimate_parasitics -placement
 repair_design
@@ -34,4 +28,4 @@ report_tns -digits 1 >> $reports/place_slack.txt
 report_worst_slack -min -digits 1 >> $reports/place_slack.txt
 report_checks -path_delay max -path_group core_clk -group_path_count 40 -format end -digits 1 > $reports/place_ends.txt
 report_checks -path_delay max -path_group core_clk -group_path_count 10 -fields {fanout capacitance} -digits 1 > $reports/place_paths.txt
-check_routability -report_file $reports/place_routability.rpt
+hook routability $reports/place_routability.rpt

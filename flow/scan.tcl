@@ -45,6 +45,7 @@ puts "scan flops: $swapped"
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 puts "flops left plain: $plain"
 
+keep_clock_cells
 read_sdc $::env(FLOW_SDC)
 write_stage scan
 write_verilog $flow_dir/scan.v

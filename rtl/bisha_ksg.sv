@@ -56,10 +56,12 @@ module bisha_ksg
   output logic [15:0] ring_out_data
 );
 
-  // The delay lines put the shift groups about 300 ps apart at the FF corner
-  localparam int DELAY_STAGES_G1 = 10;
-  localparam int DELAY_STAGES_G2 = 20;
-  localparam int DELAY_STAGES_G3 = 30;
+  // The delay lines put the shift groups at least 300 ps apart at their flops at
+  // the FF corner. The 5% derates take a tenth of each line's delay off the gap,
+  // so every later line needs more stages than the one before it.
+  localparam int DELAY_STAGES_G1 = 12;
+  localparam int DELAY_STAGES_G2 = 26;
+  localparam int DELAY_STAGES_G3 = 43;
 
   // shift group clocks
   logic scan_clk_g1;

@@ -3,9 +3,10 @@
 
 The bumps sit on a 50 um grid from (25, 25) of the die, VDD where column and
 row add up to an even number, VSS elsewhere. A bump counts when its 16 um
-landing area lies inside the core, where the M9 strap pair under its column
-runs: VDD centred 6 um west of the bump centre, VSS 6 um east. Each bump feeds
-its own rail's strap over its landing area, as two points 6 um apart along it.
+landing area lies inside the core, where the M9 bundles under its column run:
+two VDD straps centred 6 um west of the bump centre on a 4.4 um pitch, VSS the
+same 6 um east. Both straps of a bundle run under the bump's landing area, and
+each bump feeds those of its own rail, each as two points 6 um apart along it.
 
 Usage: bump_sources.py FLOORPLAN.def OUT.toml
 """
@@ -13,6 +14,7 @@ import re
 import sys
 
 PITCH, ORIGIN, LANDING, OFFSET, STEP = 50.0, 25.0, 16.0, 6.0, 3.0
+STRAPS = [-2.2, 2.2]
 
 floorplan, target = sys.argv[1:3]
 text = open(floorplan).read()
@@ -28,8 +30,9 @@ while ORIGIN + column * PITCH + LANDING / 2 <= core[2]:
     while ORIGIN + row * PITCH + LANDING / 2 <= core[3]:
         x, y = ORIGIN + column * PITCH, ORIGIN + row * PITCH
         net = "VDD" if (column + row) % 2 == 0 else "VSS"
-        strap = x - OFFSET if net == "VDD" else x + OFFSET
-        sources[net] += [[strap, y - STEP], [strap, y + STEP]]
+        bundle = x - OFFSET if net == "VDD" else x + OFFSET
+        for strap in (bundle + shift for shift in STRAPS):
+            sources[net] += [[strap, y - STEP], [strap, y + STEP]]
         row += 1
     column += 1
 
@@ -39,4 +42,4 @@ for net, points in sources.items():
     lines += [f'  ["M9", {x:.1f}, {y:.1f}],' for x, y in points]
     lines.append("]")
 open(target, "w").write("\n".join(lines) + "\n")
-print(f"{target}: {len(sources['VDD']) // 2} VDD and {len(sources['VSS']) // 2} VSS bumps on a core of {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+print(f"{target}: {len(sources['VDD']) // 4} VDD and {len(sources['VSS']) // 4} VSS bumps on a core of {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")

@@ -8,7 +8,8 @@ workload = "peak"
 
 [files]
 synth = "build/flow/synth/bisha_ksg.v"
-def = "build/flow/place.def"
+def = "build/flow/route.def"
+gds = "build/flow/views/bisha_ksg.gds"
 
 [[mode]]
 name = "func"
@@ -54,6 +55,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and chained after the first placement"
+
+# Reserved fields of the interface specification
+[[allow]]
+what = "unread_input"
+names = ["kill_data[27]", "kill_data[28]", "kill_data[29]", "kill_data[30]", "kill_data[31]",
+         "ret_data[13]", "ret_data[14]", "ret_data[15]", "ret_data[29]", "ret_data[30]", "ret_data[31]",
+         "ret_data[45]", "ret_data[46]", "ret_data[47]", "ret_data[61]", "ret_data[62]", "ret_data[63]"]
+reason = "reserved bits of the kill command (31:27) and of each retire word (15:13), ignored on input"
+
+[[allow]]
+what = "constant_output"
+names = ["kill_ack_data[30]", "kill_ack_data[31]"]
+reason = "reserved bits 31:30 of the acknowledgement, driven as 0"
 
 # Asynchronous pins
 [[crossing]]
@@ -102,5 +116,5 @@ reason = "BIST start toggle and the MBIST_CTRL level, each into a synchronizer o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.status"]
+from = ["u_mbist.bist_busy", "u_mbist.done", "u_mbist.fail", "u_mbist.fail_any"]
 reason = "BIST status bits, held once BIST ends, each into a synchronizer of the TAP"
