@@ -23,3 +23,10 @@ set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 # The tester strobes only scan_out while scan_en is 1, so the functional
 # outputs are not compared in this mode and stay timed in capture.
 set_false_path -to [get_ports {ord_in_ready ord_out_valid ord_out_data[*] ord_out_verdict[*] kill_ready kill_ack_valid kill_ack_data[*] cxl_valid[*] cxl_data[*] ring_out_valid ring_out_data[*]}]
+
+# The reset pins reach only the synchronizers' D pins, which shift does not
+# sample. They keep the bound of the crossing constraints, and an input delay
+# of the tester's budget from the shift clock at the pin, where the bound
+# starts, rather than from a group's delayed edge.
+set_input_delay 1000 -clock [get_clocks scan_clk] -max [get_ports {rst_n ring_rst_n}]
+set_input_delay 0 -clock [get_clocks scan_clk] -min [get_ports {rst_n ring_rst_n}]

@@ -158,6 +158,30 @@ foreach group {0 1 2 3} {
   }
 }
 
+# Chain ends on the core clock: the scan ports are timed against core_clk, so a
+# ring-node flop at either end of a chain would make a crossing between a port and
+# the ring clock that the functional constraints leave unbounded. A core flop that
+# is no synchronizer stage moves to each end that holds a ring-node flop.
+proc on_ring {inst} {
+  string match u_ring_node.* [$inst getName]
+}
+proc movable {inst} {
+  set name [$inst getName]
+  expr {![on_ring $inst] && ![string match *.u_first $name] && ![string match *.u_second $name]}
+}
+set chains [lmap chain $chains {
+  if {[on_ring [lindex $chain 0]]} {
+    set index [lsearch -exact [lmap inst $chain {movable $inst}] 1]
+    set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+  }
+  if {[on_ring [lindex $chain end]]} {
+    set index [lsearch -exact [lreverse [lmap inst $chain {movable $inst}]] 1]
+    set index [expr {[llength $chain] - 1 - $index}]
+    set chain [linsert [lreplace $chain $index $index] end [lindex $chain $index]]
+  }
+  set chain
+}]
+
 # Scan-in buffers at the ports, each driving the first flop of its chain
 set buffer_master [$db findMaster BUFx3_ASAP7_75t_R]
 proc port_net {name} {
