@@ -9,7 +9,8 @@ CHAINS = 16
 GROUPS = 4
 SCAN_FLOP = re.compile(r"SDFH")
 # single-input cells that a chain or a clock may pass through
-PASS_CELL = re.compile(r"(BUF|INV|HB)\w*_ASAP7")
+PASS_CELL = re.compile(r"(BUF|INV|HB|CKINVDC)\w*_ASAP7")
+INVERTER = re.compile(r"(INV|CKINVDC)")
 ROOTS = {f"u_clk_mux_g{group}.u_mux": group for group in range(GROUPS)} | {"u_clk_mux_ring.u_mux": 3}
 # the port net may drive the first buffers of the tree and the delay lines' selects, never the flops
 MAX_PORT_LOADS = 16
@@ -35,20 +36,21 @@ class Netlist:
                 self.net_of[term] = name
 
     def follow(self, net, wanted, seen=None):
-        """Terminals matching wanted() reached from a net through pass cells, and whether a pass cell was crossed."""
-        found, crossed, queue, seen = [], False, [net], seen if seen is not None else set()
+        """Terminals matching wanted() reached from a net through pass cells, each with the number of inversions on its way
+        modulo 2, and whether a pass cell was crossed."""
+        found, crossed, queue, seen = [], False, [(net, 0)], seen if seen is not None else set()
         while queue:
-            current = queue.pop()
+            current, parity = queue.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in self.loads.get(current, []):
                 if wanted(inst, pin):
-                    found.append((inst, pin))
+                    found.append((inst, pin, parity))
                 elif inst != "PIN" and pin == "A" and PASS_CELL.match(self.master.get(inst, "")):
                     crossed = True
                     if (inst, "Y") in self.net_of:
-                        queue.append(self.net_of[(inst, "Y")])
+                        queue.append((self.net_of[(inst, "Y")], parity ^ bool(INVERTER.match(self.master[inst]))))
         return found, crossed
 
     def group(self, flop):
@@ -86,8 +88,8 @@ def check(path):
         while True:
             ends, _ = design.follow(net, lambda inst, pin: (inst == "PIN" and pin == f"scan_out[{chain}]")
                                     or (pin == "SI" and SCAN_FLOP.match(design.master.get(inst, ""))), seen)
-            inputs = [inst for inst, pin in ends if pin == "SI"]
-            out = [inst for inst, pin in ends if inst == "PIN"]
+            inputs = [inst for inst, pin, _ in ends if pin == "SI"]
+            out = [inst for inst, pin, _ in ends if inst == "PIN"]
             if len(inputs) + len(out) != 1:
                 failures.append(f"chain {chain}: after {order[-1] if order else port} the chain "
                                 f"{'branches' if ends else 'ends'} ({len(inputs)} scan inputs, {len(out)} outputs)")
@@ -135,8 +137,11 @@ def check(path):
             failures.append(f"scan_en: the port drives {len(design.loads[port_net]) - 1} pins, {len(direct)} of them flops")
         enables, crossed = design.follow(port_net, lambda inst, pin: pin == "SE" and SCAN_FLOP.match(design.master.get(inst, "")))
         fanout = {}
-        for inst, _ in enables:
+        for inst, _, _ in enables:
             fanout[design.net_of[(inst, "SE")]] = fanout.get(design.net_of[(inst, "SE")], 0) + 1
+        inverted = [inst for inst, _, parity in enables if parity]
+        if inverted:
+            failures.append(f"scan_en: {len(inverted)} flops see it inverted, such as {inverted[:3]}")
         notes.append(f"scan_en reaches {len(enables)} flops over {len(fanout)} nets, at most {max(fanout.values(), default=0)} a net")
         if len(enables) != len(flops):
             failures.append(f"scan_en reaches {len(enables)} of {len(flops)} scan flops")

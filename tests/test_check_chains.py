@@ -10,9 +10,9 @@ CHECK = ROOT / "scripts/check_chains.py"
 FLOPS = 3
 
 
-def case(extra_flop=False, cross_group=False, cut=False, sync_end=False, direct_enable=False):
+def case(extra_flop=False, cross_group=False, cut=False, sync_end=False, direct_enable=False, inverted_enable=False):
     """A DEF with 16 chains of three flops, four chains a group, and a one-buffer scan_en tree."""
-    components = [f"u_clk_mux_g{group}.u_mux AO22x2_ASAP7_75t_R" for group in range(4)] + ["u_se_buffer BUFx4_ASAP7_75t_R"]
+    components = [f"u_clk_mux_g{group}.u_mux AO22x2_ASAP7_75t_R" for group in range(4)] + [f"u_se_buffer {'INVx4' if inverted_enable else 'BUFx4'}_ASAP7_75t_R"]
     nets = {f"clk_g{group}": [f"( u_clk_mux_g{group}.u_mux Y )"] for group in range(4)}
     nets["scan_en"] = ["( PIN scan_en )", "( u_se_buffer A )"]
     nets["se_tree"] = ["( u_se_buffer Y )"]
@@ -46,6 +46,7 @@ CASES = [
     ("chain cut before its last flop", {"cut": True}, "the chain ends"),
     ("chain ending on a synchronizer", {"sync_end": True}, "ends on the synchronizer stage"),
     ("flops on the scan_en port", {"direct_enable": True}, "scan_en: the port drives"),
+    ("scan_en inverted by its tree", {"inverted_enable": True}, "see it inverted"),
     ("missing file", None, "can't read"),
 ]
 
