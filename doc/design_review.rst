@@ -58,26 +58,30 @@ state of each run is kept in :doc:`verification` and in the README.
      - ``scan_en`` rises while the capture edge is still in the delay lines of groups 2 and 3 at SS, which then shift one extra bit.
      - high
      - ``scan_en`` changes only in a dead shift cycle, with ``scan_clk`` low for a whole period before and after.
-     - scan shift simulation with the delay lines' SS and FF delays (first layout)
+     - scan shift simulation of the routed netlist (``make own-checks``) with the delay lines' SS and FF delays: all 16 chains load
+       and unload exactly with the dead cycles, and 988 of 2,035 samples differ without them (run r1)
    * - DR-8
      - In shift, a flush decision in group 0 drives bank write enables in group 2, 600 ps later at FF, and hold repair would put about
        45 buffers on a functional path.
      - medium
      - Macro inputs are constant in test mode; endpoints not sampled while ``scan_en`` is 1 are removed by case analysis or a reasoned
        exception; real shift paths stay timed.
-     - shift-mode slack at SS and FF, exception reasons in the shift SDC
+     - shift-mode slack at SS and FF with the scan flops' D checks off in shift and the functional outputs false there, each with its
+       reason in the shift SDC; hold met at FF (+8.3 ps worst, shared with func) in runs r1 and r2
    * - DR-9
      - About 15 bumps feeding 4,800 um² each give about 4.5% static drop against 2.4%; ``macro_mw`` on top of the Liberty's clock
        energy would count the macros twice; straight M9 straps under a checkerboard of bumps short the rails.
      - high
      - Interleaved VDD and VSS M9 straps widened under the bumps, each rail fed over the bump landing area, each macro charged its
        stated power once, each rail's drop derived before the grid is drawn.
-     - sign-off ir check in both workload variants, macro power table in the run record
+     - sign-off ir check in both workload variants (run r1: 1.58% with 10 um straps, which the deck rejects; the 2 um bundles that
+       replaced them are judged in runs r2 and r3), macro power in the run records
    * - DR-10
      - The cell limit of 100,000 lets the size check pass three times the stated size.
      - medium
      - No change to the limit; the stated size is held by counting cells at every synthesis and choosing ``KILL_SLOTS``.
-     - trial synthesis and placed instance counts in runs/
+     - synthesis counts at ``KILL_SLOTS`` 2, 4 and 8 (run s3) and the placed count (run r1: 110,946 cells), both near twice the
+       estimate
    * - SR-1
      - Order A (handle 40, port 0) is owed a cancel in a queue without credits. A fill frees 40, order B reuses it on port 1 and is
        matched. Port 0's old word then finds 40 owed and cancels it on exchange 0; B is never cancelled.

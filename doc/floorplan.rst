@@ -5,7 +5,7 @@ Floorplan and power grid
 edges, so that the logic between them keeps the middle of the die: the account and symbol macros on the west edge, the eight
 live-order banks in the north band, and the four cancel queues in the south-east above their ``cxl_*`` pins. The flow builds the
 layout in stages, each a script in ``flow/`` that reads the checkpoint of the one before and writes its own database and DEF
-under ``build/flow/``. ``make place`` runs them in order and restarts from the first stage whose script or input changed.
+under ``build/flow/``. ``make views`` runs them in order and restarts from the first stage whose script or input changed.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +26,37 @@ under ``build/flow/``. ``make place`` runs them in order and restarts from the f
    * - pdn
      - ``flow/pdn.tcl``
      - supply grid from the rails to the bump straps on M9
+   * - global_place
+     - ``flow/global_place.tcl``
+     - port buffers, timing- and routability-driven global placement
+   * - stitch
+     - ``flow/stitch.tcl``
+     - 16 scan chains by location, four a group, and the ``scan_en`` tree
    * - place
      - ``flow/place.tcl``
-     - port buffers, global placement, setup repair, legalization
+     - design repair and legalization
+   * - cts
+     - ``flow/cts.tcl``
+     - trees of the four group roots, the ring root and ``tap_tck``; macro clock pins hung on their group's leaves
+   * - repair
+     - ``flow/repair.tcl``
+     - setup and hold repair of all four modes at SS and FF, with propagated clocks
+   * - grt
+     - ``flow/grt.tcl``
+     - global route on M2 to M7 and repair on its estimates
+   * - route
+     - ``flow/route.tcl``
+     - fill and decap cells, detailed route
+   * - final
+     - ``flow/final.tcl``
+     - extraction and the reports of every mode at SS and FF
+   * - gds, views
+     - ``flow/gds.py``, ``flow/views.tcl``
+     - the GDS merged in KLayout, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
 
-The scan chains are stitched after a first global placement, by a later stage. Until then every ``SI`` pin is open.
+CI runs the stages through ``place`` and holds the result to every mode's constraints (``flow/check.tcl``), to the floorplan
+targets (``scripts/check_floorplan.py``) and to the scan targets (``scripts/check_chains.py``, which traces the 16 chains in the
+placed DEF).
 
 Outline
 -------
@@ -51,19 +77,19 @@ The height is rounded up to whole rows of 0.27 um and the width up to whole site
 
    * - quantity
      - planned
-     - first placement (run p1)
+     - at RTL freeze (run r2)
    * - standard cells after the scan swap, ``A``
      - 7,500 um2
-     - @CELL_AREA@ um2
+     - 13,555 um2
    * - macros, ``M``
      - 11,091 um2
      - 11,090.6 um2
    * - core, ``W x H``
      - 235 x 147 um
-     - @CORE@ um
+     - 270.05 x 169.02 um
    * - die
      -
-     - @DIE@ um
+     - 272.21 x 171.18 um
 
 The cells of the RTL take about twice the area that the plan estimated, so the core is larger than planned in both directions.
 
@@ -175,15 +201,16 @@ Power grid
      - the layer's widest strap, 1.0 um apart as its spacing table asks
    * - M9
      - vertical
-     - 10 um
+     - 2.0 um
      - 50 um
-     - one VDD and one VSS strap under every bump column, 2 um apart; joined to M8 with a cut pitch of 0.114 um
+     - two VDD straps and two VSS straps under every bump column on a 4.4 um pitch; joined to M8 with a cut pitch of 0.114 um
 
 The package's bumps lie on a 50 um grid from (25, 25) of the die, VDD and VSS alternating in a checkerboard. A straight strap
-under a column would touch both rails, so each column gets an interleaved pair: VDD centred 6 um west of the bump centre and
-VSS 6 um east. Each bump lands on its own rail's strap. ``scripts/bump_sources.py`` writes the bumps whose 16 um landing area
-lies inside the core into ``signoff/bumps.toml``, as two points 6 um apart on the strap under each bump, so that sign-off feeds
-every rail over the landing area rather than at one point.
+under a column would touch both rails, so each column gets an interleaved pair of bundles: VDD centred 6 um west of the bump
+centre and VSS 6 um east. The deck allows M9 wires of 2 um at most, and the grid builder drops a third strap at closer spacing, so
+each bundle holds two 2 um straps. Each bump lands on its own rail's bundle. ``scripts/bump_sources.py`` writes the bumps whose
+16 um landing area lies inside the core into ``signoff/bumps.toml``, as two points 6 um apart on each strap of the bundle under
+the bump, so that sign-off feeds every rail over the landing area rather than at one point.
 
 The drop follows from the current that one bump carries and the sheet that spreads it. Each rail has 7 or 8 bumps, and the
 nearest bump of the same rail is 71 um away, so a bump feeds about 5,000 um2. At the plan's 1.4 to 1.9 W/mm2 and 1.25 times
@@ -193,17 +220,22 @@ for the current leaving a 16 um landing area. The drop to the edge of a bump's r
 ``I / (2 pi) * 1.5 * ln(40 / 8)``, near 9 mV or 1.4% of the supply, against the 2.4% that the specification allows at the
 measured power. Sign-off's ``ir`` check in both workloads replaces this estimate.
 
-Placement
----------
+Placement, clock trees and routing
+----------------------------------
 
-Global placement is timing-driven and routability-driven at a target density of 0.62. With the macros taking a third of the
-core, the cells fill about 40% of the free area, so the placer can keep related logic together and still leave channels; the
-router's estimate after placement (``check_routability``) finds the design routable, with a few percent of the die above full.
-The ports get buffers first, since sign-off wants a buffer at every port that switches.
+Global placement is timing-driven and routability-driven at a target density of 0.62. The ports get buffers first, since
+sign-off wants a buffer at every port that switches, and the clock inputs and the inputs that the functional constraints hold
+by case analysis get theirs by name. The chains are then stitched by location: the flops of a group are taken in columns of
+10 um from west to east, up one column and down the next, and cut into four chains of equal length.
 
-After legalization the setup paths are repaired on the placement with ideal clocks (``repair_timing -setup``), then the cells
-are legalized and improved again. The slack before repair is written to ``build/flow/reports/legal_*`` for the owners of the
-RTL, and the slack after it to ``place_*``. The clock tree is not built yet, so both figures leave out clock skew.
+The clock tree builder gets six roots: the four group muxes, the ring mux and ``tap_tck``. The clock wires are estimated on M5,
+where the trunks run. The macros' clock pins leave their root before the tree is built and are then hung on the nearest leaf of
+their group, since the builder would otherwise clock them on a tree of their own, well apart from the registers they talk to.
+The delay lines and clock muxes are kept from every repair, because the shift stagger rests on their delays.
+
+Repair after the tree reads the constraints of all four modes, each at SS and FF, so hold buffers for the shift stagger and
+setup repair of the functional paths are judged together. Global route keeps signals on M2 to M7, and detailed route on M1 to
+M7 follows the fill. The final stage extracts the routed design and writes each mode's slack at SS and FF.
 
 Checks
 ------

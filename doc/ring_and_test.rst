@@ -285,8 +285,10 @@ asynchronous reset, so its flops can be scan flops like every other core and rin
 
 The delay line only sets the stagger in shift. In capture and in functional mode ``scan_en`` is 0 and every
 line is bypassed. A pre-layout timing run of the line alone (OpenSTA, RVT cells, 20 ps input slew, 2 fF load)
-gave about 47 ps per ``HB4xp67`` at FF and 105 ps at SS, and 24 ps at FF for the bypass path through the mux. We
-start with 7, 14 and 21 stages for groups 1 to 3.
+gave about 47 ps per ``HB4xp67`` at FF and 105 ps at SS. The rule of 300 ps applies at the group flops with the
+5% derates, and the derates take a tenth of each line's delay off the gap to the next group, so each later line
+needs more stages than the one before. The first routed layout showed 7, 14 and 21 stages far too short and
+10, 20 and 30 still short (318, 223 and 154 ps at FF). The lines now hold 12, 26 and 43 stages.
 
 .. list-table::
    :header-rows: 1
@@ -294,37 +296,37 @@ start with 7, 14 and 21 stages for groups 1 to 3.
 
    * - group
      - ``STAGES``
-     - later than the bypass, FF
-     - later than the bypass, SS
+     - offset to the group before, FF
+     - offset to the group before, SS
    * - 1
-     - 7
-     - 330 ps
-     - 734 ps
+     - 12
+     - 399.3 ps
+     - 803.7 ps
    * - 2
-     - 14
-     - 661 ps (estimate)
-     - 1.47 ns (estimate)
-   * - 3
-     - 21
-     - 992 ps (estimate)
-     - 2.21 ns (estimate)
+     - 26
+     - 348.1 ps
+     - 681.8 ps
+   * - 3 (and the ring node)
+     - 43
+     - 356.7 ps
+     - 678.5 ps
 
-The rows for 14 and 21 stages are scaled from the measured 7, 13 and 20 stage lines. All of them are estimates
-until the shift-mode timing of the placed design gives the offsets at the group flops, which is where the 300 ps
-rule applies.
+The offsets are the own check ``make own-checks`` on the routed layout of run r1, with extracted parasitics: the
+earliest edge at a flop of the group less the latest edge at a flop of the group before, derates included.
 
 Scan protocol
 -------------
 
 In ``shift`` and ``capture``, ``test_mode`` is 1 and each group root takes ``scan_clk`` through its delay line.
-Shift edges reach groups 1 to 3 about 330 ps apart at FF and about 735 ps apart at SS. Capture edges go through
-the bypass and are aligned.
+Shift edges reach the groups about 350 to 400 ps apart at FF and 680 to 800 ps apart at SS. Capture edges go
+through the bypass and are aligned.
 
 ``scan_en`` selects the bypass, so it must change only while every input of every bypass mux is low and no
 delayed edge is still on its way. The tester therefore inserts a dead cycle, a whole ``scan_clk`` period without
 a pulse, before and after each ``scan_en`` change, and changes ``scan_en`` at the point where the skipped pulse
 would have fallen. That point is 5 ns after the last falling edge of ``scan_clk``, which is later than the
-slowest delayed falling edge (about 2.2 ns at SS for group 3) and 2.5 ns ahead of the next rising edge.
+slowest delayed falling edge and 2.5 ns ahead of the next rising edge. At SS the falling edge of group 3's line
+reaches its bypass mux 228 ps before that point (run r1), which is the margin of this rule.
 
 .. list-table::
    :header-rows: 1
