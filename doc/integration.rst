@@ -5,28 +5,28 @@ Integration notes
 session, and sends one cancel for each live order under a node once that node is killed. It is a flat ASAP7 block at 1.03125 GHz
 with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
 
-The block is not signed off yet. The layout flow ends at placement, so the views that come from routing do not exist, and every
-figure that needs a routed layout is marked open.
+The block is not signed off yet. It is routed and merged to GDS, and the misses of its sign-off runs are listed with their figures
+in ``signoff/pending`` and summarized under `Known limitations`_.
 
 Hand-off views
 --------------
 
-The hand-off views are written into ``build/views/`` by ``make views``, a target that is not yet in the Makefile, so every view
-it makes is open for now. The constraints to hand over are the flat SDC files of the four modes that this target writes, not the
-files under ``constraints/``, which source each other and a helper of the sign-off command.
+``make views`` writes the hand-off views into ``build/flow/views/``. The constraints to hand over are the flat SDC files of the
+four modes written there, not the files under ``constraints/``, which source each other and a helper of the sign-off command.
 
 =========================  ===============================================================  ===================================
 view                       file                                                             state
 =========================  ===============================================================  ===================================
-layout                     ``build/views/bisha_ksg.gds``                                    open, needs routing
-abstract                   ``build/views/bisha_ksg.lef``                                    open, needs routing
-timing model, SS and FF    ``build/views/bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``           open, needs clock tree and routing
-netlist                    ``build/views/bisha_ksg.v``                                      open, needs routing
-parasitics                 ``build/views/bisha_ksg.spef``                                   open, needs routing
-constraints                ``build/views/bisha_ksg_func.sdc``, ``_shift``, ``_capture``,    open, needs the target
-                           ``_bist``
+layout                     ``bisha_ksg.gds``                                                written; router faults at the
+                                                                                            cancel-queue pins (see below)
+abstract                   ``bisha_ksg.lef``                                                written
+timing model, SS and FF    ``bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``                       written, one corner a session
+netlist                    ``bisha_ksg.v``                                                  written
+parasitics                 ``bisha_ksg.spef``                                               written
+constraints                ``bisha_ksg.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,        written
+                           ``.bist.sdc``
 south pin order            ``constraints/crossbar_pin_order.txt``                           fixed
-shift-group offsets        the table under `Shift-group offsets`_                           to be measured
+shift-group offsets        the table under `Shift-group offsets`_                           measured (run r1)
 =========================  ===============================================================  ===================================
 
 Outline and pins
@@ -80,7 +80,7 @@ Inside the block the core logic is split into four shift groups with a clock roo
 live-order banks. Group 0 also holds the verdict pipeline, the flags and the account and symbol macros, group 1 the counters,
 group 2 the kill manager, and group 3 the rest of the live-order table, the sweeper, the cancel ports and the BIST controller. In functional operation every group root takes
 ``core_clk`` through its clock mux, and the ring node takes ``ring_clk``. With ``test_mode`` at 1 the roots take ``scan_clk``
-instead, group 0 directly and groups 1 to 3 through delay lines of 7, 14 and 21 buffer stages, which stagger the shift edges.
+instead, group 0 directly and groups 1 to 3 through delay lines of 12, 26 and 43 buffer stages, which stagger the shift edges.
 The ring node then shares group 3's line. The lines are in only while ``scan_en`` is 1, so capture edges reach all groups
 together. A clock mux may change its select only while both of its clocks are low, so ``test_mode`` must change only while
 ``core_clk``, ``ring_clk`` and ``scan_clk`` are all low. Shift leaves arbitrary state in every flop, so a core and a ring reset
@@ -173,31 +173,29 @@ Shift-group offsets
 
 The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
 successive groups must be at least 300 ps apart at the group flops. The ring root hangs off group 3's line and counts with group 3.
-The delay lines were sized from a pre-layout estimate of the line alone, given in :doc:`ring_and_test`, section "Clock, reset and
-synchronizer wrappers". The offsets will be measured in shift-mode timing on the routed layout, and no figure exists yet.
+The figures below come from shift-mode timing of the routed layout of run r1 with extracted parasitics and the 5% derates
+(``make own-checks``). Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
 
 =========  ===========  ==========================================  ===============  ===============
 group      line stages  ports                                       offset, FF       offset, SS
 =========  ===========  ==========================================  ===============  ===============
-0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  0 (reference)    0 (reference)
-1          7            ``ret_*``, chains 4 to 7                    to be measured   to be measured
-2          14           chains 8 to 11                              to be measured   to be measured
-3          21           ``kill_*``, ``cxl_*``, ``ring_*``, chains   to be measured   to be measured
+0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  reference        reference
+1          12           chains 4 to 7                               399.3 ps         803.7 ps
+2          26           ``kill_*``, chains 8 to 11                  348.1 ps         681.8 ps
+3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    356.7 ps         678.5 ps
                         12 to 15
 =========  ===========  ==========================================  ===============  ===============
 
 Known limitations
 -----------------
 
-* The block is placed but has no clock tree, routing or GDS, so setup and hold, slew, parasitics, power, static drop, DRC and LVS
-  are all open.
+* The router leaves violations at the M4 pins of the cancel-queue register files, where its wires touch the macros' supply bars,
+  and LVS finds a short there. ``signoff/pending`` gives the current figures.
 * Synthesis gave about twice the planned 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
   outline is larger than planned in both directions.
-* The SLVT share and the BIST run on the final netlist have not been checked.
-* The delay-line lengths rest on a pre-layout estimate, and the group offsets are not yet measured.
-* ``scan_out`` is 0 until the chains are stitched, and no scan shift simulation has been run.
-* A testbench run on the core reset still fails, and the message model of the kill and cancel protocol ran past its time
-  limit. Both are listed with the open items in ``signoff/pending``.
+* Five of 30 drawn mutants survive the bench (the bar is 26 caught). Each changes no output that a functional run reaches.
+* In shift, group 3's last delayed falling edge reaches its bypass 228 ps (SS) before the point where the test protocol changes
+  ``scan_en``.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.
 * When a pass ends with several waiting releases, ``kill_ready`` stays low while they complete, up to six cycles each.

@@ -287,7 +287,7 @@ The delay line only sets the stagger in shift. In capture and in functional mode
 line is bypassed. A pre-layout timing run of the line alone (OpenSTA, RVT cells, 20 ps input slew, 2 fF load)
 gave about 47 ps per ``HB4xp67`` at FF and 105 ps at SS. The rule of 300 ps applies at the group flops with the
 5% derates, and the derates take a tenth of each line's delay off the gap to the next group, so each later line
-needs more stages than the one before. The first routed layout showed 7, 14 and 21 stages far too short and
+needs more stages than the one before. The first clock tree showed 7, 14 and 21 stages too short, and
 10, 20 and 30 still short (318, 223 and 154 ps at FF). The lines now hold 12, 26 and 43 stages.
 
 .. list-table::
