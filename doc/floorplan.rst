@@ -203,14 +203,16 @@ Power grid
      - vertical
      - 2.0 um
      - 50 um
-     - two VDD straps and two VSS straps under every bump column on a 4.4 um pitch; joined to M8 with a cut pitch of 0.114 um
+     - three VDD straps and three VSS straps under every bump column on a 4.4 um pitch; joined to M8 with a cut pitch of 0.114 um
 
 The package's bumps lie on a 50 um grid from (25, 25) of the die, VDD and VSS alternating in a checkerboard. A straight strap
-under a column would touch both rails, so each column gets an interleaved pair of bundles: VDD centred 6 um west of the bump
-centre and VSS 6 um east. The deck allows M9 wires of 2 um at most, and the grid builder drops a third strap at closer spacing, so
-each bundle holds two 2 um straps. Each bump lands on its own rail's bundle. ``scripts/bump_sources.py`` writes the bumps whose
-16 um landing area lies inside the core into ``signoff/bumps.toml``, as two points 6 um apart on each strap of the bundle under
-the bump, so that sign-off feeds every rail over the landing area rather than at one point.
+under a column would touch both rails, so each column gets an interleaved pair of bundles: VDD centred 7 um west of the bump
+centre and VSS 7 um east. The deck allows M9 wires of 2 um at most, and the grid builder drops a strap closer than 2.4 um to the
+next, so each bundle holds three 2 um straps on a 4.4 um pitch. Each bump lands on its own rail's bundle.
+``scripts/bump_sources.py`` writes the bumps whose 16 um landing area lies inside the core into ``signoff/bumps.toml``, as two
+points 6 um apart on each strap of the bundle that reaches under the landing area, so that sign-off feeds every rail over the
+landing area rather than at one point. With two straps a bundle the functional peak read 2.409% on VSS (run r2), over the 2.4%
+limit; three straps read 2.23% (run r4).
 
 The drop follows from the current that one bump carries and the sheet that spreads it. Each rail has 7 or 8 bumps, and the
 nearest bump of the same rail is 71 um away, so a bump feeds about 5,000 um2. At the plan's 1.4 to 1.9 W/mm2 and 1.25 times

@@ -26,14 +26,14 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2
 # row numbers add up to an even number. A straight strap under a column would
 # join both rails, so each column gets a pair of bundles: VDD west of the bump
 # centre, VSS east of it. The deck allows M9 wires of 2 um at most, so each
-# bundle is two 2 um straps on a 4.4 um pitch (the grid builder drops a third
-# strap at closer spacing), and VSS lies 12 um east of VDD.
+# bundle is three 2 um straps on a 4.4 um pitch (the grid builder drops a strap
+# at closer spacing), and VSS lies 14 um east of VDD.
 set bump_pitch 50.0
 set bump_origin 25.0
-set strap_count 2
+set strap_count 3
 set strap_width 2.0
 set strap_pitch 4.4
-set rail_offset 12.0
+set rail_offset 14.0
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 for {set strap 0} {$strap < $strap_count} {incr strap} {
   set centre [expr {$bump_origin - $rail_offset / 2 + ($strap - ($strap_count - 1) / 2.0) * $strap_pitch}]

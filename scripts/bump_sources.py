@@ -4,17 +4,17 @@
 The bumps sit on a 50 um grid from (25, 25) of the die, VDD where column and
 row add up to an even number, VSS elsewhere. A bump counts when its 16 um
 landing area lies inside the core, where the M9 bundles under its column run:
-two VDD straps centred 6 um west of the bump centre on a 4.4 um pitch, VSS the
-same 6 um east. Both straps of a bundle run under the bump's landing area, and
-each bump feeds those of its own rail, each as two points 6 um apart along it.
+three VDD straps centred 7 um west of the bump centre on a 4.4 um pitch, VSS the
+same 7 um east. Each bump feeds the straps of its own rail that reach under its
+landing area, each as two points 6 um apart along it.
 
 Usage: bump_sources.py FLOORPLAN.def OUT.toml
 """
 import re
 import sys
 
-PITCH, ORIGIN, LANDING, OFFSET, STEP = 50.0, 25.0, 16.0, 6.0, 3.0
-STRAPS = [-2.2, 2.2]
+PITCH, ORIGIN, LANDING, OFFSET, STEP, WIDTH = 50.0, 25.0, 16.0, 7.0, 3.0, 2.0
+STRAPS = [-4.4, 0.0, 4.4]
 
 floorplan, target = sys.argv[1:3]
 text = open(floorplan).read()
@@ -31,7 +31,7 @@ while ORIGIN + column * PITCH + LANDING / 2 <= core[2]:
         x, y = ORIGIN + column * PITCH, ORIGIN + row * PITCH
         net = "VDD" if (column + row) % 2 == 0 else "VSS"
         bundle = x - OFFSET if net == "VDD" else x + OFFSET
-        for strap in (bundle + shift for shift in STRAPS):
+        for strap in (bundle + shift for shift in STRAPS if abs(bundle + shift - x) < (LANDING + WIDTH) / 2):
             sources[net] += [[strap, y - STEP], [strap, y + STEP]]
         row += 1
     column += 1
