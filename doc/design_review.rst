@@ -59,7 +59,7 @@ state of each run is kept in :doc:`verification` and in the README.
      - high
      - ``scan_en`` changes only in a dead shift cycle, with ``scan_clk`` low for a whole period before and after.
      - scan shift simulation of the routed netlist (``make own-checks``) with the delay lines' SS and FF delays: all 16 chains load
-       and unload exactly with the dead cycles, and 988 of 2,035 samples differ without them (run r1)
+       and unload exactly with the dead cycles in runs r1 and r3, and 988 of 2,035 samples differ without them (run r1)
    * - DR-8
      - In shift, a flush decision in group 0 drives bank write enables in group 2, 600 ps later at FF, and hold repair would put about
        45 buffers on a functional path.

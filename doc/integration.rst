@@ -26,7 +26,7 @@ parasitics                 ``bisha_ksg.spef``                                   
 constraints                ``bisha_ksg.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,        written
                            ``.bist.sdc``
 south pin order            ``constraints/crossbar_pin_order.txt``                           fixed
-shift-group offsets        the table under `Shift-group offsets`_                           measured (run r1)
+shift-group offsets        the table under `Shift-group offsets`_                           measured (run r3)
 =========================  ===============================================================  ===================================
 
 Outline and pins
@@ -173,16 +173,16 @@ Shift-group offsets
 
 The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
 successive groups must be at least 300 ps apart at the group flops. The ring root hangs off group 3's line and counts with group 3.
-The figures below come from shift-mode timing of the routed layout of run r1 with extracted parasitics and the 5% derates
+The figures below come from shift-mode timing of the routed layout of run r3 with extracted parasitics and the 5% derates
 (``make own-checks``). Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
 
 =========  ===========  ==========================================  ===============  ===============
 group      line stages  ports                                       offset, FF       offset, SS
 =========  ===========  ==========================================  ===============  ===============
 0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  reference        reference
-1          12           chains 4 to 7                               399.3 ps         803.7 ps
-2          26           ``kill_*``, chains 8 to 11                  348.1 ps         681.8 ps
-3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    356.7 ps         678.5 ps
+1          12           chains 4 to 7                               395.1 ps         797.8 ps
+2          26           ``kill_*``, chains 8 to 11                  346.7 ps         699.2 ps
+3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    367.0 ps         700.1 ps
                         12 to 15
 =========  ===========  ==========================================  ===============  ===============
 
@@ -194,7 +194,7 @@ Known limitations
 * Synthesis gave about twice the planned 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
   outline is larger than planned in both directions.
 * Five of 30 drawn mutants survive the bench (the bar is 26 caught). Each changes no output that a functional run reaches.
-* In shift, group 3's last delayed falling edge reaches its bypass 228 ps (SS) before the point where the test protocol changes
+* In shift, group 3's last delayed falling edge reaches its bypass 231 ps (SS) before the point where the test protocol changes
   ``scan_en``.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.

@@ -300,18 +300,18 @@ needs more stages than the one before. The first clock tree showed 7, 14 and 21 
      - offset to the group before, SS
    * - 1
      - 12
-     - 399.3 ps
-     - 803.7 ps
+     - 395.1 ps
+     - 797.8 ps
    * - 2
      - 26
-     - 348.1 ps
-     - 681.8 ps
+     - 346.7 ps
+     - 699.2 ps
    * - 3 (and the ring node)
      - 43
-     - 356.7 ps
-     - 678.5 ps
+     - 367.0 ps
+     - 700.1 ps
 
-The offsets are the own check ``make own-checks`` on the routed layout of run r1, with extracted parasitics: the
+The offsets are the own check ``make own-checks`` on the routed layout of run r3, with extracted parasitics: the
 earliest edge at a flop of the group less the latest edge at a flop of the group before, derates included.
 
 Scan protocol
@@ -326,7 +326,7 @@ delayed edge is still on its way. The tester therefore inserts a dead cycle, a w
 a pulse, before and after each ``scan_en`` change, and changes ``scan_en`` at the point where the skipped pulse
 would have fallen. That point is 5 ns after the last falling edge of ``scan_clk``, which is later than the
 slowest delayed falling edge and 2.5 ns ahead of the next rising edge. At SS the falling edge of group 3's line
-reaches its bypass mux 228 ps before that point (run r1), which is the margin of this rule.
+reaches its bypass mux 231 ps before that point (run r3), which is the margin of this rule.
 
 .. list-table::
    :header-rows: 1

@@ -162,3 +162,10 @@ Event pulses for the counters come from the unit that sees the event: ``ev_order
 ``ev_kill``, ``ev_release``, ``ev_drop`` (kill manager), ``ev_cancel[3:0]``, ``ev_stale[3:0]``, ``ev_queue_full[3:0]`` (cancel ports
 and sweeper), ``ev_retire[2:0]`` (a count of 0 to 4, live table), ``ev_handle_busy`` (from the verdict output), ``ev_pass`` (sweeper) and ``ev_flush``
 (live table).
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 7a71aa2. At 1.6:1 and 54% starting utilization the core is 270.05 x 169.02 um and the die
+272.21 x 171.18 um. Synthesis gives 96,134 cells (95,894 logic cells and 15,529 registers), and the routed layout of run r2
+holds 111,470 placed cells. A later change of the RTL needs a reason from a report, a review or a failing test.

@@ -69,3 +69,43 @@ reach.
      - \-
      - 23,233
      - ``KILL_SLOTS`` 2, 94,585 cells, 15,529 registers; see s3_kill_slots.rst
+   * - r1
+     - bc7697c
+     - GDS, whole sign-off (peak)
+     - -8.7
+     - \-
+     - +8.0 (FF)
+     - 0
+     - 11
+     - 14,978
+     - first routed layout, 873 router faults at the queue pins; see r1_first_signoff.rst
+   * - r2
+     - e0f04b9
+     - GDS, whole sign-off (peak)
+     - +34.5
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 2
+     - 14,993
+     - 111,470 placed cells, IR 2.409% on VSS; see r2_r3_signoff.rst
+   * - r3
+     - e0f04b9
+     - GDS, whole sign-off (shift)
+     - +27.3 (flow)
+     - 0
+     - +7.1 (FF, flow)
+     - 0
+     - \-
+     - 14,993
+     - chain ends kept off the ring node, IR 0.78% in shift, own checks 8 of 8; see r2_r3_signoff.rst
+   * - r4
+     - 00d4645
+     - GDS, grid, power and IR only
+     - +27.3 (flow)
+     - 0
+     - +7.1 (FF, flow)
+     - 0
+     - \-
+     - 14,993
+     - three M9 straps a bundle: VDD 1.73%, VSS 2.23% at the functional peak
