@@ -58,7 +58,8 @@ Timing closed in every mode at both corners on extracted parasitics, and the ben
 The IR miss of r2 came from the narrower M9 straps that run r1 asked for: the deck allows 2 um, and two 2 um straps carry less
 than the 10 um strap they replaced. The worst point lies at the east edge, about 25 um beyond the last bump column, where the
 current travels furthest. A third strap in each bundle took VSS to 2.23% on the same layout (run r4, ``--only grid,power,ir``),
-and the flow now draws three.
+and the flow now draws three. The deck on that layout (``--only drc,lvs``) found no M9 marker, one of V0.M1.AUX.3, and the same
+two LVS shorts at the queue pins.
 
 The routing faults sit at the M4 pins of the mirrored and unmirrored cancel-queue register files, whose supply bars start 24 nm
 inside the pin edge. The router's pin wires reach over the bar ends. Moving the macros 20 nm took the count from 873 to 19, and a

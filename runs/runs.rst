@@ -101,11 +101,11 @@ reach.
      - chain ends kept off the ring node, IR 0.78% in shift, own checks 8 of 8; see r2_r3_signoff.rst
    * - r4
      - 00d4645
-     - GDS, grid, power and IR only
+     - GDS, grid, power, IR, DRC and LVS only
      - +27.3 (flow)
      - 0
      - +7.1 (FF, flow)
      - 0
-     - \-
+     - 1
      - 14,993
      - three M9 straps a bundle: VDD 1.73%, VSS 2.23% at the functional peak
