@@ -93,6 +93,12 @@ The height is rounded up to whole rows of 0.27 um and the width up to whole site
 
 The cells of the RTL take about twice the area that the plan estimated, so the core is larger than planned in both directions.
 
+At the RTL freeze the outline was fixed at 626 rows and 5,001 sites, which is the result of the sizing above for the frozen
+netlist (169.02 um and 270.05 um of core). ``flow/floorplan.tcl`` states these two numbers and only prints what the current
+netlist alone would give, so a later synthesis or repair change can't move the die. The die is 272.21 x 171.18 um, that is
+46,598 um2 at an aspect of 1.590, against the specification's outline goals of at most 46,600 um2 and 1.58 to 1.62. The
+starting-utilization own check (``make start-utilization``) holds the frozen netlist in this outline to 54%.
+
 Macros
 ------
 

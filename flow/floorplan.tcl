@@ -6,7 +6,15 @@ read_stage scan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the netlist after the scan swap
+# Outline, frozen with the RTL
+# The core was sized once, from the netlist of the RTL freeze, to 54% starting
+# utilization at 1.6:1. It is now fixed in rows and sites, so that a later
+# synthesis or repair change can't move the die; the netlist's own figure is
+# only printed beside it.
+set rows 626
+set sites 5001
+set core_space 1.08
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,15 +26,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
 set row_height 0.270
 set site_width 0.054
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_space 1.08
+set sized_core [expr {($cell_area + $macro_area) / 0.54}]
+set sized_rows [expr {int(ceil(sqrt($sized_core / 1.6) / $row_height))}]
+puts [format "outline: frozen at %d rows and %d sites; this netlist alone would give %d rows" $rows $sites $sized_rows]
+
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 hook tracks

@@ -111,3 +111,15 @@ max = 7
 figure = "kill_sweep_efficiency"
 value = "bench_kills_per_kcycle * 0.256 / bench_kill_slots"
 min = 0.70
+
+# Outline at RTL freeze: 1.6:1 at 54% starting utilization of the frozen netlist,
+# die 272.21 x 171.18 um around a core of 270.05 x 169.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 46600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
