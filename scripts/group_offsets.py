@@ -51,7 +51,7 @@ def run_sta(corner, layout, spef, work):
     return report
 
 
-def judge(report, corner=None):
+def judge(report, corner=None, spans=None):
     failures = []
     if not Path(report).is_file():
         return [f"no arrival report {report}"], None, None
@@ -87,7 +87,7 @@ def judge(report, corner=None):
     print(f"corner {found_corner}")
     if skipped:
         print("not flops, left out: " + ", ".join(f"{count} {master}" for master, count in sorted(skipped.items())))
-    spans = {}
+    spans = {} if spans is None else spans
     for group in ORDER:
         if not arrivals[group]:
             failures.append(f"group {group} has no flop")
@@ -129,6 +129,23 @@ def judge(report, corner=None):
     return failures, smallest, tightest
 
 
+def write_table(path, corner, report, spans, smallest, failures):
+    lines = [f"# Shift-clock edges at the flops of each scan group at {corner}, ps, written by scripts/group_offsets.py",
+             f"# from {Path(report).name}; a group's offset is its earliest edge less the latest edge of the group before",
+             f"{'group':<6} {'earliest':>9} {'latest':>9} {'offset':>9}"]
+    for index, group in enumerate(ORDER):
+        if group not in spans:
+            lines.append(f"{group:<6} {'none':>9} {'none':>9} {'-':>9}")
+            continue
+        before = ORDER[index - 1] if index else None
+        offset = f"{spans[group][0] - spans[before][1]:9.1f}" if before in spans else f"{'-':>9}"
+        lines.append(f"{group:<6} {spans[group][0]:9.1f} {spans[group][1]:9.1f} {offset}")
+    figure = f"{smallest:.1f} ps" if smallest is not None else "none"
+    lines.append(f"smallest offset {figure}, limit {MIN_OFFSET_PS:.0f} ps; {'FAIL' if failures else 'PASS'}")
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", choices=["SS", "FF"], required=True)
@@ -136,6 +153,7 @@ def main():
     parser.add_argument("--spef", help="parasitics for the DEF; without them a routed DEF is extracted, a placed one estimated")
     parser.add_argument("--work", default=str(ROOT / "build/checks"), help="folder for the timing run")
     parser.add_argument("--report", help="judge this arrival report instead of running the timing")
+    parser.add_argument("--output", help="file for the offsets table of the hand-off views")
     args = parser.parse_args()
     if bool(args.layout) == bool(args.report):
         parser.error("give either --def or --report")
@@ -149,7 +167,10 @@ def main():
     else:
         report = args.report
 
-    failures, smallest, tightest = judge(report, args.corner)
+    spans = {}
+    failures, smallest, tightest = judge(report, args.corner, spans)
+    if args.output:
+        write_table(args.output, args.corner, report, spans, smallest, failures)
     for failure in failures:
         print(f"FAIL {failure}")
     figure = f"{smallest:.1f} ps" if smallest is not None else "none"
