@@ -134,6 +134,14 @@ bank pairs, is at least 14 um wide and takes the clock and test pins with the cl
 behind them. ``place_macro`` puts the macro pins on tracks, which can push a flush macro a few nanometres out of the core. The
 script then steps the macro back in by the overshoot.
 
+A register file's M4 pins are 24 nm long and end 24 nm short of its M4 supply bars. Where an M3 or M5 track crosses a pin,
+the router drops its via onto the pin, and the via's M4 enclosure (20 or 23 nm from its centre) comes closer to the bar than
+the 24 nm spacing. Whether a track crosses the pins depends on each copy's x position against both grids (36 nm and 48 nm
+pitch), which is why queues 1 and 2 had 12 to 14 router faults and two shorts in runs r2 to r4 while queues 0 and 3, the same
+master, were clean. The script therefore moves each register file by the smallest step, within one 144 nm period of both
+grids, that leaves every M3 and M5 track outside its pin span, and prints the step. A via then lands outside the macro and an
+M4 stub enters the pin.
+
 Keep-outs
 ~~~~~~~~~
 
@@ -166,7 +174,7 @@ Pins
      - M5
      - clocks, resets, test controls, scan ports and TAP pins, 0.48 um apart in the north centre
 
-Signals use M1 to M7. M8 and M9 carry the supplies only.
+Signals use M1 to M7. M1 holds only the cells' pins, and the router's wires start on M2. M8 and M9 carry the supplies only.
 
 Power grid
 ----------
@@ -242,8 +250,9 @@ their group, since the builder would otherwise clock them on a tree of their own
 The delay lines and clock muxes are kept from every repair, because the shift stagger rests on their delays.
 
 Repair after the tree reads the constraints of all four modes, each at SS and FF, so hold buffers for the shift stagger and
-setup repair of the functional paths are judged together. Global route keeps signals on M2 to M7, and detailed route on M1 to
-M7 follows the fill. The final stage extracts the routed design and writes each mode's slack at SS and FF.
+setup repair of the functional paths are judged together. Global and detailed route keep signal wires on M2 to M7, and the
+detailed route follows the fill. With M1 open to it, the router had joined pairs of pin vias by short M1 jumpers beside the
+pins' centre lines, which widened M1 over the cells' V0 cuts (rule V0.M1.AUX.3, runs r2 and r4). The final stage extracts the routed design and writes each mode's slack at SS and FF.
 
 Checks
 ------

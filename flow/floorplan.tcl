@@ -64,7 +64,7 @@ proc macro_size {name} {
 
 # place_macro puts the pins on tracks, which can push a macro flush with an
 # edge a few nanometres out of the core: step it back in where that happens.
-proc put_macro {name x y orientation {nudge 0.0}} {
+proc put_macro {name x y orientation} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   set core [$block getCoreArea]
@@ -80,12 +80,6 @@ proc put_macro {name x y orientation {nudge 0.0}} {
     }
     set x [expr {$x - $right - 0.024 * ($right > 0)}]
     set y [expr {$y - $top - 0.024 * ($top > 0)}]
-  }
-  if {$nudge != 0.0} {
-    set dbu [$block getDbUnitsPerMicron]
-    set location [$inst getLocation]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {[lindex $location 0] + round($nudge * $dbu)}] [lindex $location 1]
   }
   $inst setPlacementStatus FIRM
 }
@@ -127,18 +121,75 @@ set north_gap_low [expr {[lindex $pair_x 1] + $pair_width}]
 set north_gap_high [lindex $pair_x 2]
 
 # Cancel queues: two mirrored pairs in the south-east, port 3 furthest east
-# Mirrored, a register file gets the M5 track 16 nm inside its pin edge,
-# where the via's M4 enclosure reaches the macro's supply bar and obstruction.
-# Moved 20 nm west, the mirrored ones see the track 10 nm outside the pin, as
-# the unmirrored ones do.
 set queue [macro_of u_sram_queue0]
 lassign [macro_size $queue] queue_width queue_height
 set queue_channel 12.0
 set queue_pair [expr {2 * $queue_width + $queue_channel}]
 set queue_y [expr {$core_bottom + 12.0}]
 foreach pair {0 1} x [list [expr {$core_right - 2 * $queue_pair - $halo}] [expr {$core_right - $queue_pair}]] {
-  put_macro [macro_of u_sram_queue[expr {2 * $pair}]] $x $queue_y MY -0.020
+  put_macro [macro_of u_sram_queue[expr {2 * $pair}]] $x $queue_y MY
   put_macro [macro_of u_sram_queue[expr {2 * $pair + 1}]] [expr {$x + $queue_width + $queue_channel}] $queue_y R0
+}
+
+# Register-file pin access
+# A register file's M4 pins are 24 nm long and end 24 nm short of its M4
+# supply bars. Where an M3 or M5 track crosses a pin, the router drops its via
+# there, and the via's M4 enclosure reaches the bar. Each copy is therefore
+# moved by the smallest step that leaves every M3 and M5 track outside its pin
+# edge, so the via lands outside the macro and an M4 stub enters the pin.
+# The step depends on each copy's position against both grids.
+proc track_xs {layer_name low high} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[$block getTech] findLayer $layer_name]]
+  lmap x [$grid getGridX] {
+    if {$x < $low || $x > $high} continue
+    set x
+  }
+}
+
+proc pin_span {inst} {
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend low [$box xMin]
+    lappend high [$box xMax]
+  }
+  list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
+}
+
+proc tracks_over_pins {inst shift} {
+  lassign [pin_span $inst] low high
+  set crossing 0
+  foreach layer_name {M3 M5} {
+    incr crossing [llength [track_xs $layer_name [expr {$low + $shift}] [expr {$high + $shift}]]]
+  }
+  return $crossing
+}
+
+# One period of both grids (144 nm) holds a clear place for every copy.
+foreach index {0 1 2 3} {
+  set inst [[ord::get_db_block] findInst [macro_of u_sram_queue$index]]
+  set best {}
+  for {set distance 0} {$distance <= 144 && $best eq ""} {incr distance} {
+    foreach step [lsort -unique [list [expr {-$distance}] $distance]] {
+      set box [$inst getBBox]
+      set core [[ord::get_db_block] getCoreArea]
+      if {[$box xMin] + $step < [$core xMin] || [$box xMax] + $step > [$core xMax]} continue
+      if {$best eq "" && [tracks_over_pins $inst $step] == 0} {
+        set best $step
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no step within one track period clears the pins of [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $best}] $y
+  $inst setPlacementStatus FIRM
+  puts "pin access: [$inst getName] moved by $best database units"
 }
 
 # Keep-outs: no rows within the halo of a macro

@@ -24,7 +24,10 @@ global_connect
 check_placement -verbose
 
 global_route -congestion_report_file $reports/route_congestion.rpt
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+# Wires start on M2, as the global route does. Given M1, the router joined
+# pairs of pin vias with short M1 jumpers off the pins' centre lines, which
+# widened M1 over the cells' V0 cuts (V0.M1.AUX.3) and gave M1 corner spacing faults.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 global_connect
 
 write_stage route
