@@ -49,10 +49,20 @@ module ksg_tb;
   // clocks: core_clk from +period_ns, the others at their own periods and phases
   real core_period = 0.9697;
   bit scan_clk_run = 0;
+  bit trst_at_core_edge = 0;
 
+  // A run can have tap_trst_n fall at a rising core_clk edge. It is set ahead of the edge in the same time step,
+  // so the synchronizers see the pin low while every TAP flop still shows its value from before the reset.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!core_clk && trst_at_core_edge) begin
+        tap_trst_n = 0;
+        trst_at_core_edge = 0;
+      end
+      core_clk = ~core_clk;
+    end
   end
 
   initial begin

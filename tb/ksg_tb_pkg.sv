@@ -45,6 +45,9 @@ package ksg_tb_pkg;
   localparam int R_COUNT = 'h010;
   localparam logic [15:0] RING_ID = 16'h4B53;
 
+  // clock pins of the fourteen macro models (the register files have two)
+  localparam int MACRO_CLOCK_PINS = 18;
+
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'h1;
   localparam logic [3:0] IR_MBIST_CTRL = 4'h8;

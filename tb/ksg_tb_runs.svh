@@ -140,8 +140,40 @@
                      count[C_KILLS] + count[C_DROPS], kill_slots));
   endtask
 
-  // Scan shift with core_clk running, then back to functional mode through a dead shift cycle, a reset of
-  // the core and the ring, and a checked burst of traffic.
+  // Every macro clock pin must take each scan_clk pulse while test_mode is 1, and no macro may be enabled then.
+  int scan_edges = 0;
+  int watch_scan_edges;
+  longint unsigned watch_clock_edges [ksg_macro_watch::PINS];
+  longint unsigned watch_enabled_edges;
+
+  always @(posedge scan_clk) scan_edges++;
+
+  function automatic void macro_watch_mark();
+    watch_scan_edges = scan_edges;
+    watch_clock_edges = ksg_macro_watch::clock_edges;
+    watch_enabled_edges = ksg_macro_watch::enabled_edges;
+  endfunction
+
+  function automatic void macro_watch_check(string phase);
+    longint unsigned pulses;
+    longint unsigned taken;
+    pulses = scan_edges - watch_scan_edges;
+    if (ksg_macro_watch::pins != MACRO_CLOCK_PINS)
+      fail($sformatf("%s: %0d macro clock pins reported, expected %0d", phase, ksg_macro_watch::pins, MACRO_CLOCK_PINS));
+    if (pulses == 0) fail($sformatf("%s: no scan_clk pulse in the window", phase));
+    for (int pin = 0; pin < ksg_macro_watch::pins && pin < ksg_macro_watch::PINS; pin++) begin
+      taken = ksg_macro_watch::clock_edges[pin] - watch_clock_edges[pin];
+      if (taken != pulses)
+        fail($sformatf("%s: %s took %0d clock edges for %0d scan_clk pulses", phase, ksg_macro_watch::pin_name[pin], taken,
+                       pulses));
+    end
+    if (ksg_macro_watch::enabled_edges != watch_enabled_edges)
+      fail($sformatf("%s: %0d macro accesses enabled while test_mode is 1", phase,
+                     ksg_macro_watch::enabled_edges - watch_enabled_edges));
+  endfunction
+
+  // Scan shift with core_clk running, one capture pulse between dead cycles, then back to functional mode through
+  // a reset of the core and the ring, and a checked burst of traffic.
   task automatic run_shift_power();
     real start_ns;
     traffic_on(0, 0, 0, 0);
@@ -149,17 +181,26 @@
     judge_core = 0;
     judge_ring = 0;
     #5.0 test_mode = 1;
-    #5.0 scan_en = 1;
+    #5.0 macro_watch_mark();
+    scan_en = 1;
     #5.0 scan_clk_run = 1;
     start_ns = $realtime;
-    repeat (400) begin
+    for (int pulse = 0; pulse < 400; pulse++) begin
+      @(posedge scan_clk);
+      if (pulse == 399) scan_clk_run = 0;
       @(negedge scan_clk);
       scan_in = $urandom();
     end
-    scan_clk_run = 0;
     $display("FIGURE shift_window_start_ns %0.1f", start_ns);
     $display("FIGURE shift_window_end_ns %0.1f", $realtime);
+
+    // one capture pulse between dead cycles
     #5.0 scan_en = 0;
+    macro_watch_check("shift");
+    macro_watch_mark();
+    #2.5 scan_clk = 1;
+    #0.01 macro_watch_check("capture");
+    #2.49 scan_clk = 0;
     #5.0 test_mode = 0;
     #5.0;
     ring_hold = 8;
@@ -407,6 +448,15 @@
     if (status[2:0] !== 3'b010 || status[16:3] !== 0)
       fail($sformatf("reset_tap: BIST across a TAP reset ends with status %05h", status));
     wait_live(3000);
+
+    // a start that the BIST synchronizer sees together with tap_trst_n is dropped
+    mbist_start_met_by_trst();
+    core_wait(300);
+    if (ord_in_ready !== 1'b1 || kill_ready !== 1'b1)
+      fail("reset_tap: the readies fell after a BIST start met by tap_trst_n, which must be dropped");
+    mbist_status(status);
+    if (status !== 17'b010)
+      fail($sformatf("reset_tap: MBIST_STATUS %05h after a start met by tap_trst_n, expected done and kept", status));
 
     traffic_pools(16, 64, 16, 12, 24);
     traffic_accounts();

@@ -150,6 +150,29 @@
     tap_step(0, 0, tdo);
   endtask
 
+  // MBIST_CTRL, Update-DR with 1, and tap_trst_n falling at the first core edge after the toggle flips. The BIST
+  // synchronizer samples the new toggle in the same edge as the reset, so the start must be dropped.
+  task automatic mbist_start_met_by_trst();
+    logic [3:0] captured;
+    logic tdo;
+    if (tap_ir_current != IR_MBIST_CTRL) tap_ir(IR_MBIST_CTRL, captured);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 1, tdo);
+    tap_step(1, 0, tdo);
+    @(negedge tap_tck);
+    tap_tms = 0;
+    @(posedge tap_tck);
+    trst_at_core_edge = 1;
+    wait (!trst_at_core_edge);
+    tap_tms = 1;
+    repeat (2) @(negedge tap_tck);
+    tap_trst_n = 1;
+    tap_ir_current = IR_IDCODE;
+    tap_step(0, 0, tdo);
+  endtask
+
   // Run BIST and wait for its end; returns the status and the core cycles from start to done.
   task automatic mbist_run(int limit, output logic [16:0] status, output int took);
     int start;

@@ -1,6 +1,8 @@
 // Simulation model of the kit macro fakeram_256x64, matched to its Liberty: one port,
 // read data registered on the rising clock edge, a write replaces the word and
 // leaves rd_out unchanged.
+`include "ksg_macro_watch.svh"
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0] addr_in,
@@ -16,6 +18,12 @@ module fakeram_256x64 (
   bit fault;
 
   initial fault = sram_fault_here($sformatf("%m"));
+
+  int watch_pin;
+
+  initial watch_pin = ksg_macro_watch::add_pin($sformatf("%m"));
+
+  always @(posedge clk) ksg_macro_watch::clock_edge(watch_pin, ce_in);
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin

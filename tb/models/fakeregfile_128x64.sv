@@ -2,6 +2,8 @@
 // a write port on wclk with a bit mask and a read port on rclk, read data
 // registered on the rising edge. A read of the word written at the same edge
 // returns the old contents.
+`include "ksg_macro_watch.svh"
+
 module fakeregfile_128x64 (
   input  logic rclk,
   input  logic wclk,
@@ -20,6 +22,17 @@ module fakeregfile_128x64 (
   bit fault;
 
   initial fault = sram_fault_here($sformatf("%m"));
+
+  int watch_write;
+  int watch_read;
+
+  initial begin
+    watch_write = ksg_macro_watch::add_pin($sformatf("%m.wclk"));
+    watch_read = ksg_macro_watch::add_pin($sformatf("%m.rclk"));
+  end
+
+  always @(posedge wclk) ksg_macro_watch::clock_edge(watch_write, wen_in);
+  always @(posedge rclk) ksg_macro_watch::clock_edge(watch_read, ren_in);
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
