@@ -42,3 +42,13 @@ define scan_shift
 	  > $(1)/$(4)/sim_$(5).log 2>&1; status=$$?; \
 	  grep -E '^(scan_shift|RESULT)' $(1)/$(4)/sim_$(5).log; echo "simulator exit $$status"; exit $$status
 endef
+
+# bist_netlist OUT_DIR NETLIST [PLUSARGS]: the testbench's bist run on a netlist with the kit's cell models, paths off
+BIST_TIMEOUT ?= 600
+define bist_netlist
+	mkdir -p $(1)
+	python3 scripts/sim_netlist.py $(2) $(1)/netlist.v
+	timeout $(BIST_TIMEOUT) poppy sim $(1)/netlist.v $(addprefix -v ,$(KIT_MODELS)) $(MACRO_MODELS) tb/ksg_tb_pkg.sv tb/ksg_tb.sv \
+	  +incdir+tb +incdir+tb/models --top ksg_tb --seed 1 -nospecify --threads $(SIM_THREADS) +test=bist $(3) > $(1)/sim.log 2>&1; \
+	  python3 scripts/bench_result.py $(1)/sim.log --run bist --figure bist_cycles --exit $$?
+endef
