@@ -95,7 +95,35 @@ views: gds final
 	$(call layout_view,slow)
 	$(call layout_view,fast)
 	cp $(FLOW_DIR)/final.spef $(FLOW_DIR)/views/$(TOP).spef
+	$(MAKE) --no-print-directory pin-order views-offsets-SS views-offsets-FF
 	ls -l $(FLOW_DIR)/views
+
+# Hand-off files and checks of the views. VIEWS_OUT and VIEWS_WORK let them
+# read a finished layout and write elsewhere.
+VIEWS_OUT ?= $(FLOW_DIR)/views
+VIEWS_WORK ?= $(FLOW_DIR)
+BIST_DIR ?= $(CHECKS_DIR)/bist_netlist
+BIST_PLUSARGS ?=
+.PHONY: pin-order liberty-compare bist-netlist test-views
+
+pin-order:
+	python3 scripts/pin_order.py $(FLOW_DIR)/route.def --output $(VIEWS_OUT)/$(TOP).pin_order.txt
+
+views-offsets-%:
+	THREADS=4 python3 scripts/group_offsets.py --corner $* --def $(FLOW_DIR)/route.def --spef $(FLOW_DIR)/final.spef \
+	  --work $(VIEWS_WORK)/views_offsets --output $(VIEWS_OUT)/$(TOP).offsets_$*.txt
+
+liberty-compare:
+	THREADS=4 python3 scripts/liberty_compare.py --views $(FLOW_DIR)/views --work $(VIEWS_WORK)/liberty_compare \
+	  --output $(VIEWS_WORK)/liberty_compare/table.txt
+
+bist-netlist:
+	$(call bist_netlist,$(BIST_DIR),$(FLOW_DIR)/views/$(TOP).v,$(BIST_PLUSARGS))
+
+test-views:
+	status=0; for test in pin_order bench_result liberty_compare; do \
+	  python3 tests/test_$$test.py || status=1; \
+	done; exit $$status
 
 # CI: the flow through placement, held to every mode's constraints
 ci-flow: place
