@@ -20,14 +20,43 @@ view                       file                                                 
 layout                     ``bisha_ksg.gds``                                                written; router faults at the
                                                                                             cancel-queue pins (see below)
 abstract                   ``bisha_ksg.lef``                                                written
-timing model, SS and FF    ``bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``                       written, one corner a session
-netlist                    ``bisha_ksg.v``                                                  written
-parasitics                 ``bisha_ksg.spef``                                               written
+timing model, SS and FF    ``bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``                       written, one corner a session;
+                                                                                            compared with flat timing (run r4)
+netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (run r4)
+parasitics                 ``bisha_ksg.spef``                                               written, one file for SS and FF
 constraints                ``bisha_ksg.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,        written
                            ``.bist.sdc``
-south pin order            ``constraints/crossbar_pin_order.txt``                           fixed
-shift-group offsets        the table under `Shift-group offsets`_                           measured (run r3)
+south pin order            ``bisha_ksg.pin_order.txt``                                      written and checked against
+                                                                                            ``constraints/crossbar_pin_order.txt``
+shift-group offsets        ``bisha_ksg.offsets_SS.txt``, ``bisha_ksg.offsets_FF.txt``       written and checked against 300 ps
 =========================  ===============================================================  ===================================
+
+The pin order file lists every pin on the south edge from west to east with its layer, its x position in um and its place in
+the crossbar's order. ``make pin-order`` writes it from the routed DEF and fails unless exactly the listed pins lie on the
+south edge in the listed order. The offsets files give the earliest and latest shift edge at the flops of each scan group, each
+group's offset and the smallest, written by the own check of `Shift-group offsets`_ on the routed layout and its SPEF.
+
+There is one SPEF for both corners, since the ASAP7 kit has a single set of extraction rules. The corners differ in the cell
+libraries alone, so the top reads the same file with the SS and the FF Liberty.
+
+Using the timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timing model carries the functional mode only, since it is written from the functional constraints. Its clock-to-output
+arcs are written without derates and its setup and hold arcs with them. The top must therefore derate the block's instance by
+5% early and late like its own cells, as a global ``set_timing_derate`` does, and must not derate its check arcs. Its inputs
+expect the top's own driver, since the model was written with no driving cell.
+
+Used that way, the model agreed with flat timing of the routed block within 3.3 ps in every port group at SS and FF, and an
+underated model read the outputs 23 to 37 ps too early on the latest edge at SS (run record *Liberty views against flat
+timing*, run r4 layout). The largest difference at a single port was 9.1 ps of hold slack in the model's favour at
+``scan_in[2]``, so the top should keep about 10 ps of hold margin at the scan inputs. ``make liberty-compare`` repeats the
+comparison on the current views.
+
+The port budgets below count from the mean clock arrival at the block's registers. To turn them into delays at the block's
+pins, add that arrival. On the layout of run r4 it was 330.8 ps (SS) and 178.3 ps (FF) for ``core_clk``, 250.6 and 138.1 ps
+for ``ring_clk``, and 132.8 and 75.2 ps for ``tap_tck``. For example, an ``ord_in_*`` input with 390 ps of budget at SS may
+arrive at the pin up to 720.8 ps after the ``core_clk`` edge at the pin.
 
 Outline and pins
 ----------------
@@ -39,14 +68,15 @@ grid, so chip-level routing over the block must stay off those two layers.
 =====  =====  ==============================================================================================================
 edge   layer  pins
 =====  =====  ==============================================================================================================
-south  M5     the 538 crossbar pins in the order below, west to east, at an even pitch
+south  M5     the 538 crossbar pins in the order below, west to east, from x = 36.540 to 270.924 um
 west   M4     ``ring_in_valid``, ``ring_in_data[15:0]``
 east   M4     ``ring_out_valid``, ``ring_out_data[15:0]``
 north  M5     the four clocks, the three resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the other TAP pins,
               0.48 um apart in the middle of the edge
 =====  =====  ==============================================================================================================
 
-On the south edge every bus runs from bit 0 in the west upwards, in these groups:
+The crossbar pins are spread evenly and each is put on the nearest M5 track (48 nm pitch), so neighbours are 0.432 um apart
+and 0.48 um at 50 places (run r4 layout). On the south edge every bus runs from bit 0 in the west upwards, in these groups:
 
 ==============================================================================================  =====  ====================
 pins, west to east                                                                              count  lies below
@@ -153,7 +183,8 @@ Scan
 ----
 
 The block has 16 scan chains, four in each shift group, with chain *c* in group *c*/4 between ``scan_in[c]`` and ``scan_out[c]``.
-The TAP flops are not scanned. The chains are stitched by a later layout stage, and until then ``scan_out`` is driven 0.
+The TAP flops are not scanned. The chains are stitched by location after the first global placement (:doc:`floorplan`, section
+"Placement, clock trees and routing").
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 5 ns. ``scan_en`` may change only inside a dead cycle, a
 whole ``scan_clk`` period without a pulse before and after the change, because a delayed shift edge still in a line would
@@ -168,6 +199,10 @@ reads the fail bits. The instruction codes and the status layout are in :doc:`in
 uses the functional clocking, so ``core_clk`` must run and ``rst_n`` must be high. It ends within 4,000 core cycles, and the core
 then restarts as after a core reset, so the exchange side must send its credits again here too.
 
+The bench's ``bist`` run passes on the routed netlist of run r4 (``make bist-netlist``, run record *Memory BIST on the routed
+netlist*). The ready outputs fell at the start and rose again after the restart 2,819 core cycles later, and a stuck bit put
+into cancel queue 2 was reported in its fail bit.
+
 Shift-group offsets
 -------------------
 
@@ -175,6 +210,8 @@ The offset of a group is the delay of its shift edge at its flops after that of 
 successive groups must be at least 300 ps apart at the group flops. The ring root hangs off group 3's line and counts with group 3.
 The figures below come from shift-mode timing of the routed layout of run r3 with extracted parasitics and the 5% derates
 (``make own-checks``). Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
+``make views`` writes the same figures for the layout it hands off, with each group's earliest and latest edge, into
+``bisha_ksg.offsets_SS.txt`` and ``bisha_ksg.offsets_FF.txt``. On the layout of run r4 they came within 0.1 ps of the table.
 
 =========  ===========  ==========================================  ===============  ===============
 group      line stages  ports                                       offset, FF       offset, SS
