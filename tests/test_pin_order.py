@@ -44,12 +44,19 @@ def drop_pin(text):
     return re.sub(r"\n    - cxl_data\[64\] .*?;\n", "\n", text, count=1, flags=re.S)
 
 
+def turn_pin(text):
+    """ord_out_valid is drawn above its origin and turned south, which keeps it on the south edge."""
+    return re.sub(r"(- ord_out_valid .*?\+ LAYER M5 )\( -12 -42 \) \( 12 42 \)(\s*\+ FIXED \( \d+ )42 \) N",
+                  r"\g<1>( -12 0 ) ( 12 84 )\g<2>84 ) S", text, count=1, flags=re.S)
+
+
 def bad_range(order):
     return order.replace("kill_data[0:31]", "kill_data[0..31]")
 
 
 CASES = [
     ("good case passes", None, None, None),
+    ("pin turned south passes", turn_pin, None, None),
     ("two bits swapped", swap_bits, None, "leaves the list's order, such as ret_data[4] west of ret_data[3]"),
     ("listed pin on the north edge", lift_pin, None, "listed pins are off the south edge, such as ['kill_ready']"),
     ("unlisted pin on the south edge", lower_pin, None, "not in the list, such as ['scan_en']"),
