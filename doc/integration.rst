@@ -231,8 +231,8 @@ Known limitations
 * Synthesis gave about twice the planned 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
   outline is larger than planned in both directions.
 * Five of 30 drawn mutants survive the bench (the bar is 26 caught). Each changes no output that a functional run reaches.
-* In shift, group 3's last delayed falling edge reaches its bypass 231 ps (SS) before the point where the test protocol changes
-  ``scan_en``.
+* In shift, group 3's last delayed falling edge reaches its bypass 231 ps (SS, runs r3 and r4) before the point where the test
+  protocol changes ``scan_en``.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.
 * When a pass ends with several waiting releases, ``kill_ready`` stays low while they complete, up to six cycles each.
