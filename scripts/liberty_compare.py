@@ -144,12 +144,17 @@ def compare(work, corner, tolerance):
             grouped |= {name for name in flat if re.match(pattern, name)}
     largest = None
     names = {0: "setup slack", 1: "hold slack", 2: "latest clock to output", 3: "earliest clock to output"}
+    one_sided = []
     for flat, model in ((flat_in, model_in), (flat_out, model_out)):
-        for name in set(flat) & set(model):
+        for name in sorted(set(flat) & set(model)):
             for index, (flat_value, model_value) in enumerate(zip(flat[name], model[name])):
-                if math.isfinite(flat_value) and math.isfinite(model_value):
+                if math.isfinite(flat_value) != math.isfinite(model_value):
+                    one_sided.append(f"{names[index]} of {name}")
+                elif math.isfinite(flat_value):
                     if largest is None or abs(model_value - flat_value) > abs(largest[3] - largest[2]):
                         largest = (names[index], name, flat_value, model_value)
+    if one_sided:
+        failures.append(f"{corner}: {len(one_sided)} port figures timed in one view only, such as {one_sided[:3]}")
     loose = sorted(name for name in list(flat_in) + list(flat_out) if name not in grouped and not CONSTANT.match(name))
     if loose:
         failures.append(f"{corner}: ports in no group: {loose[:4]}")
@@ -181,12 +186,13 @@ def main():
             return 1
         flat, box = prepare(args.views, work)
         threads = int(os.environ.get("THREADS", "4"))
+        derate = not args.no_model_derate
         print(f"views {args.views}, constraints/func.sdc with port delays from the clock edge at the port, "
               f"model {'underated' if args.no_model_derate else 'derated as a cell of the top'}")
         for corner in corners:
             with ThreadPoolExecutor(2) as pool:
-                runs = [pool.submit(run_session, "flat", corner, flat, args.views, work, max(1, threads - 1), not args.no_model_derate),
-                        pool.submit(run_session, "model", corner, box, args.views, work, 1, not args.no_model_derate)]
+                runs = [pool.submit(run_session, "flat", corner, flat, args.views, work, max(1, threads - 1), derate),
+                        pool.submit(run_session, "model", corner, box, args.views, work, 1, derate)]
                 failures += [result for result in (run.result() for run in runs) if result]
 
     lines = [f"{'corner':<6} {'ports':<21} {'figure':<25} {'flat':>9} {'model':>9} {'model-flat':>10}"]
@@ -196,7 +202,8 @@ def main():
         if unread:
             print(f"{corner}: {len(unread)} inputs unread in the netlist, left out: {' '.join(unread)}")
         for group, figure, flat_value, model_value in rows:
-            lines.append(f"{corner:<6} {group:<21} {figure:<25} {flat_value:9.1f} {model_value:9.1f} {model_value - flat_value:+10.1f}")
+            lines.append(f"{corner:<6} {group:<21} {figure:<25} {flat_value:9.1f} {model_value:9.1f} "
+                         f"{model_value - flat_value:+10.1f}")
         if largest:
             figure, name, flat_value, model_value = largest
             lines.append(f"{corner:<6} {'largest at one port':<21} {figure:<25} {flat_value:9.1f} {model_value:9.1f} "
@@ -208,7 +215,7 @@ def main():
     print(table)
     if args.output:
         Path(args.output).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.output).write_text("# Flat timing against the Liberty model, ps, written by scripts/liberty_compare.py\n" + table + "\n")
+        Path(args.output).write_text(f"# Flat timing against the Liberty model, ps, written by scripts/liberty_compare.py\n{table}\n")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"RESULT liberty against flat {' '.join(corners)}: {len(failures)} faults, tolerance {args.tolerance:.0f} ps; "

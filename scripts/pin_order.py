@@ -100,7 +100,8 @@ def check(layout, order_file):
     listed = [row for row in table if row[3] is not None]
     back = [(before[0], after[0]) for before, after in zip(listed, listed[1:]) if after[3] < before[3]]
     if back:
-        failures.append(f"{len(back)} places where the south edge leaves the list's order, such as {back[0][0]} west of {back[0][1]}")
+        failures.append(f"{len(back)} places where the south edge leaves the list's order, "
+                        f"such as {back[0][0]} west of {back[0][1]}")
     same = [(before[0], after[0]) for before, after in zip(table, table[1:]) if after[2] == before[2]]
     if same:
         failures.append(f"{len(same)} pairs of south pins share an x position, such as {same[0]}")
