@@ -129,7 +129,7 @@ def judge(report, corner=None, spans=None):
     return failures, smallest, tightest
 
 
-def write_table(path, corner, report, spans, smallest, failures):
+def write_table(path, corner, report, spans, smallest, tightest, failures):
     lines = [f"# Shift-clock edges at the flops of each scan group at {corner}, ps, written by scripts/group_offsets.py",
              f"# from {Path(report).name}; a group's offset is its earliest edge less the latest edge of the group before",
              f"{'group':<6} {'earliest':>9} {'latest':>9} {'offset':>9}"]
@@ -141,7 +141,10 @@ def write_table(path, corner, report, spans, smallest, failures):
         offset = f"{spans[group][0] - spans[before][1]:9.1f}" if before in spans else f"{'-':>9}"
         lines.append(f"{group:<6} {spans[group][0]:9.1f} {spans[group][1]:9.1f} {offset}")
     figure = f"{smallest:.1f} ps" if smallest is not None else "none"
-    lines.append(f"smallest offset {figure}, limit {MIN_OFFSET_PS:.0f} ps; {'FAIL' if failures else 'PASS'}")
+    margin = f"{tightest:.1f} ps" if tightest is not None else "none"
+    lines.append(f"smallest offset {figure}, limit {MIN_OFFSET_PS:.0f} ps")
+    lines.append(f"last delay-line edge ahead of the scan_en change by {margin}")
+    lines.append(f"check {'FAIL' if failures else 'PASS'}")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -170,7 +173,7 @@ def main():
     spans = {}
     failures, smallest, tightest = judge(report, args.corner, spans)
     if args.output:
-        write_table(args.output, args.corner, report, spans, smallest, failures)
+        write_table(args.output, args.corner, report, spans, smallest, tightest, failures)
     for failure in failures:
         print(f"FAIL {failure}")
     figure = f"{smallest:.1f} ps" if smallest is not None else "none"
