@@ -325,8 +325,7 @@ through the bypass and are aligned.
 delayed edge is still on its way. The tester therefore inserts a dead cycle, a whole ``scan_clk`` period without
 a pulse, before and after each ``scan_en`` change, and changes ``scan_en`` at the point where the skipped pulse
 would have fallen. That point is 5 ns after the last falling edge of ``scan_clk``, which is later than the
-slowest delayed falling edge and 2.5 ns ahead of the next rising edge. At SS the falling edge of group 3's line
-reaches its bypass mux 231 ps before that point (run r3), which is the margin of this rule.
+slowest delayed falling edge and 2.5 ns ahead of the next rising edge. Its margins on both sides are derived below.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +359,57 @@ reaches its bypass mux 231 ps before that point (run r3), which is the margin of
 Without the dead cycles, a ``scan_en`` rise shortly after a capture edge would switch groups 2 and 3 to lines
 that still carry that edge, and they would shift one bit too many. The scan shift simulation has to follow this
 protocol, with the line delays of both corners.
+
+Margins at the ``scan_en`` change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the early side, the last delayed falling edge must have left every line. The capture pulse runs down the lines
+too, and when ``scan_en`` rises after capture it selects the line at pin ``B2`` of the bypass ``AO22x2``. If the
+end of the line (``B1``) is still high at that moment, the mux passes a second rising edge and the group shifts
+once too often. A fall of ``scan_en`` before capture can only cut the last shift pulse short after its rising
+edge has passed.
+
+The own check of the group offsets takes the latest falling edge at the end of each line less the latest falling
+edge at its start, and reports what is left of the 5 ns period. It must leave at least 50 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - term
+     - allowance
+     - basis
+   * - tester
+     - 0 ps
+     - In shift the constraints give every tester input a window from 0 to 1 ns after its reference edge, with a
+       minimum input delay of 0, so ``scan_en`` never changes before the point. The window counts on the late side.
+   * - clock uncertainty
+     - 30 ps
+     - the setup uncertainty of ``scan_clk``, whose falling edge the line carries
+   * - on-chip variation
+     - 0 ps
+     - The check reads late arrivals, so the 5% derate on the line is already in its figure, 227 ps of group 3's
+       4,769 ps at SS on the routed layout of run r4. The derates ahead of the line are in the select path term.
+   * - select path
+     - 20 ps
+     - The check counts the line from its start, as if ``scan_en`` reached ``B2`` when the clock reaches ``A1``.
+       On the routed layout of run r4 the earliest ``scan_en`` edge at group 3's ``B2`` came 10.7 ps ahead of the
+       latest falling clock edge at the line's start (32.8 against 43.5 ps from the pins, SS, derates in). We allow
+       twice that.
+   * - total
+     - 50 ps
+     -
+
+Group 3's line is the tightest. The check left 230.8 ps at SS and 2,858.5 ps at FF on the layout of run r3, and the
+layout of run r4 gives the same to 0.1 ps.
+
+On the late side, ``scan_en`` must reach the ``SE`` pin of every scan flop before the next rising edge, 2.5 ns after
+the point, reaches that flop, and the tester may use 1 ns of that time. ``scan_en`` is held by case analysis in
+every mode, so its tree is never timed. On the layout of run r4, repair left it a chain of ``BUFx2`` buffers whose
+last ``SE`` pin sees the change 2.41 ns after the pin at SS. A timing run of that layout at SS, with ``scan_en``
+launched at the point (input delay 0 from the falling edge of ``scan_clk``), met setup at the next rising edge
+through the bypass by 327 ps (``SE`` of ``u_cancel_port1.credit_pin_q``). With the tester's 1 ns this side is 673 ps
+short at SS. No own check covers it.
 
 Simulation models
 -----------------

@@ -9,6 +9,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 MIN_OFFSET_PS = 300.0
+# Least time from a line's last falling edge to the scan_en change, derived in
+# "Configuration ring, counters and test", section "Scan protocol"
+MIN_SCAN_EN_MARGIN_PS = 50.0
 TIMEOUT_S = 1200
 
 # Group of a register clock: the root mux that drives it. The ring node's mux
@@ -110,11 +113,12 @@ def judge(report, corner=None, spans=None):
         margin = period - (fall - falling)
         tightest = margin if tightest is None else min(tightest, margin)
         print(f"line {group}: {stages} stages, latest rising edge at its end {rise:.1f} ps, falling edge {fall - falling:.1f} ps "
-              f"after the one at its start, {margin:.1f} ps before scan_en may change")
+              f"after the one at its start, {margin:.1f} ps before scan_en may change, limit {MIN_SCAN_EN_MARGIN_PS:.0f} ps")
         if not stages:
             failures.append(f"line {group} has no stage")
-        if margin < 0:
-            failures.append(f"line {group} passes the falling edge on {-margin:.1f} ps after scan_en may change")
+        if margin < MIN_SCAN_EN_MARGIN_PS:
+            failures.append(f"line {group} passes the falling edge on {margin:.1f} ps before scan_en may change, "
+                            f"under {MIN_SCAN_EN_MARGIN_PS:.0f} ps")
 
     smallest = None
     for earlier, later in zip(ORDER, ORDER[1:]):
@@ -179,7 +183,7 @@ def main():
     figure = f"{smallest:.1f} ps" if smallest is not None else "none"
     margin = f"{tightest:.1f} ps" if tightest is not None else "none"
     print(f"RESULT group offsets {args.corner}: smallest offset {figure}, limit {MIN_OFFSET_PS:.0f} ps; "
-          f"line edge ahead of the scan_en change by {margin}, limit 0 ps; {'FAIL' if failures else 'PASS'}")
+          f"line edge ahead of the scan_en change by {margin}, limit {MIN_SCAN_EN_MARGIN_PS:.0f} ps; {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The group offset judge passes a report with groups 350 ps apart and fails on close groups and broken reports."""
+"""The group offset judge passes groups 350 ps apart, and fails on close groups, late line edges and broken reports."""
 import subprocess
 import sys
 import tempfile
@@ -29,7 +29,11 @@ CASES = [
      False, "g3 starts 0.0 ps after the end of g2"),
     ("report of the other corner fails", report(corner="SS"), False, "report is for corner SS, not FF"),
     ("line slower than a period fails", report().replace("line g3 30 1200.0 3760.0", "line g3 30 1200.0 7600.0"), False,
-     "line g3 passes the falling edge on 100.0 ps after scan_en may change"),
+     "line g3 passes the falling edge on -100.0 ps before scan_en may change"),
+    ("line edge 20 ps ahead of the scan_en change fails", report().replace("line g3 30 1200.0 3760.0", "line g3 30 1200.0 7480.0"),
+     False, "line g3 passes the falling edge on 20.0 ps before scan_en may change, under 50 ps"),
+    ("line edge 60 ps ahead of the scan_en change passes", report().replace("line g3 30 1200.0 3760.0", "line g3 30 1200.0 7440.0"),
+     True, "ahead of the scan_en change by 60.0 ps, limit 50 ps; PASS"),
     ("missing line figures fail", report().replace("line g2", "lime g2"), False, "unparsed"),
     ("report cut short fails", report(end=False), False, "ends early"),
     ("unparsed line fails", report().replace("arrival scan_clk_g1 SDFHx1_ASAP7_75t_R u_g1_a/CLK 550.000",
