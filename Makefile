@@ -154,13 +154,14 @@ signoff-bench: power-views
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # The whole sign-off: every stage to the hand-off views, the command in both power
-# workloads, one after the other since each takes about 30 GB, then the own checks.
+# workloads, one after the other since each takes about 30 GB, each recorded in
+# runs/signoff.csv, then the own checks.
 # Four jobs keep a run of this size within the machine's memory.
 SIGNOFF_JOBS ?= 4
 signoff: views power-views
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D workload=shift || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D workload=shift --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -3,6 +3,13 @@ include = ["signoff/bisha_ksg.limits.toml", "signoff/workload_$workload.toml", "
 name = "bisha_ksg-$workload"
 design = "design.json"
 
+# The shift-mode timing audit at SS is the longest session: every search from an
+# input port recomputes the group clocks generated behind the delay lines, about
+# 4.5 s a port against 0.6 s in func mode. A copy of that session on the routed
+# layout took 33 min for each of its two port surveys, about 70 min in all on one
+# thread, over the 60-min time-out; twice the time-outs cover it with margin.
+patience = 2
+
 [vars]
 workload = "peak"
 
