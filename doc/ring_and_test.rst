@@ -408,8 +408,8 @@ the point, reaches that flop, and the tester may use 1 ns of that time. ``scan_e
 every mode, so its tree is never timed. On the layout of run r4, repair left it a chain of ``BUFx2`` buffers whose
 last ``SE`` pin sees the change 2.41 ns after the pin at SS. A timing run of that layout at SS, with ``scan_en``
 launched at the point (input delay 0 from the falling edge of ``scan_clk``), met setup at the next rising edge
-through the bypass by 327 ps (``SE`` of ``u_cancel_port1.credit_pin_q``). With the tester's 1 ns this side is 673 ps
-short at SS. No own check covers it.
+through the bypass by 325.5 ps at worst (``SE`` of a cancel port's ``cxl_data`` flop). With the tester's 1 ns this
+side is 674.5 ps short at SS. No own check covers it.
 
 Simulation models
 -----------------
