@@ -74,13 +74,13 @@ Cost
 ----
 
 We traced each ``hold*`` instance through the netlist to the flops at both ends of its paths, and counted it against the
-ring root when a ring flop sits at one end and a flop of another root at the other. Of the 4,231 hold buffers (351.9
-um2) that the repair stage of run r4 inserted, 116 (9.6 um2) lie on paths launched by ring flops. Twelve are on the
-four chain hops from ring flops into group 3 (``SI`` pins, shift), and 104 are on capture paths into group 1, where the
-counters take the ring transfers and synchronize the ring's toggles. No capture path joins the ring node to another
-group 3 flop, and none of these buffers is on a path into a ring flop. After global routing the layout holds 5,084 hold
-buffers (416.0 um2), and 161 of them (13.0 um2) are on ring paths, 21 on the chain hops and 144 into group 1 (a few
-serve both).
+ring root when a ring flop sits at one end and a flop of another root at the other. Of the 4,231 hold buffers
+(351.9 um2) that the repair stage of run r4 inserted, 116 (9.6 um2) lie on paths launched by ring flops. Twelve
+(1.1 um2) are on the four chain hops from ring flops into group 3 (``SI`` pins, shift), and 104 (8.5 um2) are on capture
+paths into group 1, where the counters take the ring transfers and synchronize the ring's toggles. No capture path joins
+the ring node to another group 3 flop, and none of these buffers is on a path into a ring flop. After global routing the
+layout holds 5,084 hold buffers (416.0 um2), and 161 of them (13.0 um2) are on ring paths, 21 on the chain hops and 144
+into group 1 (a few serve both).
 
 One of the chain hops on the routed layout, in shift at FF, with its five hold buffers::
 
