@@ -110,60 +110,6 @@ foreach {iterm root} $macro_clocks {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Ring root against group 3
-# In test mode the ring mux takes the same delayed clock as group 3's mux, but
-# the ring's tree is far smaller and shorter, so the ring flops lead every
-# group in shift and capture. Their chain hops into group 3 and their capture
-# paths into the counters then need hold buffers. Buffers behind the ring mux
-# make up the difference, one at a time until the ring is within half a buffer
-# of group 3's mean latency. They carry the mux's name, so the rule that keeps
-# the delay lines and muxes from repair keeps them too. ring_clk gets the same
-# delay in functional mode, where its ports follow the tree's mean arrival and
-# its crossings ignore clock latency.
-proc tree_latency {mux root_name} {
-  global leaves
-  set arrivals {}
-  dict for {name leaf} $leaves {
-    if {[lindex $leaf 0] ne $root_name} {
-      continue
-    }
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  if {![llength $arrivals]} {
-    error "no register under $mux"
-  }
-  set root [get_property [get_pins $mux/Y] arrival_max_rise]
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $root}
-}
-
-set ring_mux u_clk_mux_ring.u_mux
-set group3_mux u_clk_mux_g3.u_mux
-set ring_root_name [[[[$block findInst $ring_mux] findITerm Y] getNet] getName]
-set group3_root_name [[[[$block findInst $group3_mux] findITerm Y] getNet] getName]
-lassign [[$block findInst $ring_mux] getLocation] x y
-set ring_location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-
-set shortfall [expr {[tree_latency $group3_mux $group3_root_name] - [tree_latency $ring_mux $ring_root_name]}]
-set step 0
-set balance_buffers 0
-while {$shortfall > $step / 2} {
-  if {$balance_buffers == 8} {
-    error [format "ring root still %.1f ps short of group 3 after %d buffers" $shortfall $balance_buffers]
-  }
-  set driven [get_nets [[[[$block findInst $ring_mux] findITerm Y] getNet] getName]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins -of_objects $driven -filter "direction == input"] \
-    -buffer_name u_clk_mux_ring.balance -location $ring_location
-  incr balance_buffers
-  estimate_parasitics -placement
-  set previous $shortfall
-  set shortfall [expr {[tree_latency $group3_mux $group3_root_name] - [tree_latency $ring_mux $ring_root_name]}]
-  set step [expr {$previous - $shortfall}]
-}
-puts [format "ring root: %d buffers, %.1f ps short of group 3's mean latency" $balance_buffers $shortfall]
-
 repair_design
 detailed_placement
 check_placement -verbose

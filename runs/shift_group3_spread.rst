@@ -174,3 +174,7 @@ take both as the repair's own scatter and not as a cost of the change.
 Not done: sign-off and the own checks on the new layout, the hand-off views, and a match of the ring's tree against
 group 1's. The counts on ring paths come from the netlist's structure, so a buffer on a path that the constraints make
 false in every mode would still be counted.
+
+Decision: the change is not in the flow. It saves about 95 hold buffers (under 8 um2, 0.05% of the cell area) and makes
+no check pass that failed, while taking it would have meant another whole sign-off run after run r5, which runs the flow
+of commit 2c4d414 without it. The ``flow/cts.tcl`` of commit 73a5eb2 holds the change for a later layout.
