@@ -322,10 +322,11 @@ Shift edges reach the groups about 350 to 400 ps apart at FF and 680 to 800 ps a
 through the bypass and are aligned.
 
 ``scan_en`` selects the bypass, so it must change only while every input of every bypass mux is low and no
-delayed edge is still on its way. The tester therefore inserts a dead cycle, a whole ``scan_clk`` period without
-a pulse, before and after each ``scan_en`` change, and changes ``scan_en`` at the point where the skipped pulse
+delayed edge is still on its way, and it must reach every scan flop before the next edge. The tester therefore
+skips two pulses around each ``scan_en`` change and changes ``scan_en`` at the point where the first skipped pulse
 would have fallen. That point is 5 ns after the last falling edge of ``scan_clk``, which is later than the
-slowest delayed falling edge and 2.5 ns ahead of the next rising edge. Its margins on both sides are derived below.
+slowest delayed falling edge, and 7.5 ns ahead of the next rising edge, so ``scan_clk`` is low for a whole period
+on either side of it. Its margins on both sides are derived below.
 
 .. list-table::
    :header-rows: 1
@@ -339,18 +340,18 @@ slowest delayed falling edge and 2.5 ns ahead of the next rising edge. Its margi
      - pulses
      - 1
      - chains shift, groups staggered
-   * - dead cycle
+   * - two dead cycles
      - low
      - 1 to 0
-     - ``scan_en`` falls in mid-cycle, every line is quiet
+     - ``scan_en`` falls in the middle of the first, every line is quiet
    * - capture
      - one pulse
      - 0
      - all groups capture on one aligned edge through the bypass
-   * - dead cycle
+   * - two dead cycles
      - low
      - 0 to 1
-     - ``scan_en`` rises in mid-cycle
+     - ``scan_en`` rises in the middle of the first
    * - unload and next load
      - pulses
      - 1
@@ -403,13 +404,15 @@ edge at its start, and reports what is left of the 5 ns period. It must leave at
 Group 3's line is the tightest. The check left 230.8 ps at SS and 2,858.5 ps at FF on the layout of run r3, and the
 layout of run r4 gives the same to 0.1 ps.
 
-On the late side, ``scan_en`` must reach the ``SE`` pin of every scan flop before the next rising edge, 2.5 ns after
-the point, reaches that flop, and the tester may use 1 ns of that time. ``scan_en`` is held by case analysis in
-every mode, so its tree is never timed. On the layout of run r4, repair left it a chain of ``BUFx2`` buffers whose
-last ``SE`` pin sees the change 2.41 ns after the pin at SS. A timing run of that layout at SS, with ``scan_en``
-launched at the point (input delay 0 from the falling edge of ``scan_clk``), met setup at the next rising edge
-through the bypass by 325.5 ps at worst (``SE`` of a cancel port's ``cxl_data`` flop). With the tester's 1 ns this
-side is 674.5 ps short at SS. No own check covers it.
+On the late side, ``scan_en`` must reach the ``SE`` pin of every scan flop before the next rising edge reaches that
+flop, 7.5 ns after the point, and the tester may use 1 ns of that time. ``scan_en`` is held by case analysis in
+every mode, so its buffer tree is never timed. On the layout of run r4, repair left it a chain of ``BUFx2`` buffers
+whose last ``SE`` pin sees the change 2.41 ns after the pin at SS. A timing run of that layout at SS, with ``scan_en``
+launched at the point (input delay 0 from the falling edge of ``scan_clk``) and the next edge 2.5 ns later, met setup
+through the bypass by 325.5 ps at worst (``SE`` of a cancel port's ``cxl_data`` flop). With the second dead cycle
+the next edge comes 5 ns later still, which leaves about 4.3 ns after the tester's 1 ns. A single dead cycle would
+leave this side 674.5 ps short, which is why the protocol skips two pulses. No own check measures this side on each
+layout; the scan shift simulation follows the protocol but has no wire delays.
 
 Simulation models
 -----------------

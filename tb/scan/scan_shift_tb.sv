@@ -102,11 +102,13 @@ module scan_shift_tb;
     #(PERIOD - STROBE);
   endtask
 
-  // The skipped pulse of a dead cycle, with scan_en changed where it would have fallen
+  // Two skipped pulses around a scan_en change: scan_en moves where the first
+  // would have fallen, so scan_clk stays low a whole period on either side
   task automatic dead_slot(logic enable);
     #(HIGH);
     scan_en = enable;
     #(PERIOD - HIGH);
+    #(PERIOD);
   endtask
 
   // Latest change of each scan output after a shift edge: the group's clock
