@@ -17,12 +17,12 @@ four modes written there, not the files under ``constraints/``, which source eac
 =========================  ===============================================================  ===================================
 view                       file                                                             state
 =========================  ===============================================================  ===================================
-layout                     ``bisha_ksg.gds``                                                written; router faults at the
-                                                                                            cancel-queue pins (see below)
+layout                     ``bisha_ksg.gds``                                                written; routing, DRC and LVS
+                                                                                            clean (run l5)
 abstract                   ``bisha_ksg.lef``                                                written
 timing model, SS and FF    ``bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``                       written, one corner a session;
-                                                                                            compared with flat timing (run r4)
-netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (run r4)
+                                                                                            compared with flat timing (l5)
+netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (l5)
 parasitics                 ``bisha_ksg.spef``                                               written, one file for SS and FF
 constraints                ``bisha_ksg.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,        written
                            ``.bist.sdc``
@@ -48,16 +48,17 @@ arcs are written without derates and its setup and hold arcs with them. The top 
 5% early and late like its own cells, as a global ``set_timing_derate`` does, and must not derate its check arcs. Its inputs
 expect the top's own driver, since the model was written with no driving cell.
 
-Used that way, the model agreed with flat timing of the routed block within 3.3 ps in every port group at SS and FF, and an
-underated model read the outputs 23 to 37 ps too early on the latest edge at SS (run record *Liberty views against flat
-timing*, run r4 layout). The largest difference at a single port was 9.1 ps of hold slack in the model's favour at
-``scan_in[2]``, so the top should keep about 10 ps of hold margin at the scan inputs. ``make liberty-compare`` repeats the
-comparison on the current views.
+Used that way, the model agreed with flat timing of the routed block within 1.7 ps in every port group at SS and FF on the
+layout of runs l5 and r5, and within 3.3 ps on that of run r4, where an underated model read the outputs 23 to 37 ps too early
+on the latest edge at SS (run record *Liberty views against flat timing*). The largest difference at a single port was 5.5 ps
+of hold slack at ``tap_tms`` at SS on the l5 layout, and 9.1 ps in the model's favour at ``scan_in[2]`` on the r4 layout, so
+the top should keep about 10 ps of hold margin at the scan and TAP inputs. ``make liberty-compare`` repeats the comparison on
+the current views.
 
 The port budgets below count from the mean clock arrival at the block's registers. To turn them into delays at the block's
-pins, add that arrival. On the layout of run r4 it was 330.8 ps (SS) and 178.3 ps (FF) for ``core_clk``, 250.6 and 138.1 ps
-for ``ring_clk``, and 132.8 and 75.2 ps for ``tap_tck``. For example, an ``ord_in_*`` input with 390 ps of budget at SS may
-arrive at the pin up to 720.8 ps after the ``core_clk`` edge at the pin.
+pins, add that arrival. On the layout of runs l5 and r5 it was 325.1 ps (SS) and 173.5 ps (FF) for ``core_clk``, 237.8 and
+131.0 ps for ``ring_clk``, and 131.4 and 75.0 ps for ``tap_tck``. For example, an ``ord_in_*`` input with 390 ps of budget at
+SS may arrive at the pin up to 715.1 ps after the ``core_clk`` edge at the pin.
 
 Outline and pins
 ----------------
@@ -77,7 +78,7 @@ north  M5     the four clocks, the three resets, ``test_mode``, ``scan_en``, ``s
 =====  =====  ==============================================================================================================
 
 The crossbar pins are spread evenly and each is put on the nearest M5 track (48 nm pitch), so neighbours are 0.432 um apart
-and 0.48 um at 50 places (run r4 layout). On the south edge every bus runs from bit 0 in the west upwards, in these groups:
+and 0.48 um at 50 places (layouts of runs r4 and l5). On the south edge every bus runs from bit 0 in the west upwards, in these groups:
 
 ==============================================================================================  =====  ====================
 pins, west to east                                                                              count  lies below
@@ -175,8 +176,8 @@ macro                   use               count  each, peak   each, shift
 The 14 macros come to 29.3 mW in the peak workload and 1.8 mW, their leakage alone, in shift.
 
 The chip's bumps lie on a 50 um grid starting 25 um in from the block's south-west die corner, VDD and VSS alternating in a
-checkerboard. Each bump column has a pair of 10 um M9 straps below it, VDD 6 um west of the bump centre and VSS 6 um east, so every
-bump lands on a strap of its own net. The bumps that land on the block are listed in ``signoff/bumps.toml``, which ``make bumps``
+checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 um pitch below it, VDD centred 7 um west of the bump
+centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in ``signoff/bumps.toml``, which ``make bumps``
 regenerates from the floorplan. The static drop must stay below 2.4% of the supply at 1.25 times each workload's power. The
 estimate in :doc:`floorplan` (section "Power grid") is about 1.4%, and no layout has been checked yet.
 
@@ -187,9 +188,11 @@ The block has 16 scan chains, four in each shift group, with chain *c* in group 
 The TAP flops are not scanned. The chains are stitched by location after the first global placement (:doc:`floorplan`, section
 "Placement, clock trees and routing").
 
-Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 5 ns. ``scan_en`` may change only inside a dead cycle, a
-whole ``scan_clk`` period without a pulse before and after the change, because a delayed shift edge still in a line would
-otherwise clock a group once too often. The full protocol is in :doc:`ring_and_test`, section "Scan protocol".
+Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 5 ns. The tester skips two pulses around every ``scan_en``
+change and changes ``scan_en`` where the first skipped pulse would have fallen, so ``scan_clk`` is low for a whole period before
+and after the change. A delayed shift edge still in a line would otherwise clock a group once too often, and ``scan_en``, whose
+buffer tree no mode times, needs up to 2.41 ns at SS to reach every scan flop. The full protocol and its margins are in
+:doc:`ring_and_test`, section "Scan protocol".
 
 Memory BIST
 -----------
@@ -200,8 +203,8 @@ reads the fail bits. The instruction codes and the status layout are in :doc:`in
 uses the functional clocking, so ``core_clk`` must run and ``rst_n`` must be high. It ends within 4,000 core cycles, and the core
 then restarts as after a core reset, so the exchange side must send its credits again here too.
 
-The bench's ``bist`` run passes on the routed netlist of run r4 (``make bist-netlist``, run record *Memory BIST on the routed
-netlist*). The ready outputs fell at the start and rose again after the restart 2,819 core cycles later, and a stuck bit put
+The bench's ``bist`` run passes on the routed netlists of runs r4 and l5 (``make bist-netlist``, run record *Memory BIST on the
+routed netlist*). The ready outputs fell at the start and rose again after the restart 2,819 core cycles later, and a stuck bit put
 into cancel queue 2 was reported in its fail bit.
 
 Shift-group offsets
@@ -209,31 +212,31 @@ Shift-group offsets
 
 The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
 successive groups must be at least 300 ps apart at the group flops. The ring root hangs off group 3's line and counts with group 3.
-The figures below come from shift-mode timing of the routed layout of run r3 with extracted parasitics and the 5% derates
-(``make own-checks``). Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
-``make views`` writes the same figures for the layout it hands off, with each group's earliest and latest edge, into
-``bisha_ksg.offsets_SS.txt`` and ``bisha_ksg.offsets_FF.txt``. On the layout of run r4 they came within 0.1 ps of the table.
+The figures below come from shift-mode timing of the routed layout of runs l5 and r5 with extracted parasitics and the 5%
+derates, as ``make views`` writes them into ``bisha_ksg.offsets_SS.txt`` and ``bisha_ksg.offsets_FF.txt`` with each group's
+earliest and latest edge. Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
+The own check of the same name (``make own-checks``) judges the same figures.
 
 =========  ===========  ==========================================  ===============  ===============
 group      line stages  ports                                       offset, FF       offset, SS
 =========  ===========  ==========================================  ===============  ===============
 0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  reference        reference
-1          12           chains 4 to 7                               395.1 ps         797.8 ps
-2          26           ``kill_*``, chains 8 to 11                  346.7 ps         699.2 ps
-3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    367.0 ps         700.1 ps
+1          12           chains 4 to 7                               390.5 ps         780.1 ps
+2          26           ``kill_*``, chains 8 to 11                  362.7 ps         732.1 ps
+3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    362.4 ps         688.0 ps
                         12 to 15
 =========  ===========  ==========================================  ===============  ===============
 
 Known limitations
 -----------------
 
-* The router leaves violations at the M4 pins of the cancel-queue register files, where its wires touch the macros' supply bars,
-  and LVS finds a short there. ``signoff/pending`` gives the current figures.
 * Synthesis gave about twice the planned 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
   outline is larger than planned in both directions.
-* Five of 30 drawn mutants survive the bench (the bar is 26 caught). Each changes no output that a functional run reaches.
-* In shift, group 3's last delayed falling edge reaches its bypass 231 ps (SS, runs r3 and r4) before the point where the test
-  protocol changes ``scan_en``.
+* Two of 30 drawn mutants survive the bench (the bar is 26 caught): the group 1 bypass select, which only a simulation with cell
+  delays could see, and a decode that no reachable state exercises.
+* In shift, group 3's last delayed falling edge reaches its bypass 218.2 ps (SS, layout of runs l5 and r5) before the point
+  where the test protocol changes ``scan_en``, against a derived need of 50 ps. The ``scan_en`` tree itself is not timed in any mode, and its
+  late side rests on the protocol's second dead cycle.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.
 * When a pass ends with several waiting releases, ``kill_ready`` stays low while they complete, up to six cycles each.
@@ -245,7 +248,5 @@ Known limitations
 * March C- with a solid background finds no coupling between bits of one word, no retention faults and no faults that need both
   ports of a cancel queue in one cycle.
 * Counter wrap-around at 2\ :sup:`32` has not been simulated.
-* The symbol flag select, the session flag multiplexer and the decode that feeds ``kill_ready`` are expected to be the longest
-  core paths and have not been timed with a clock tree.
 * The unit assertions check single-cycle conditions only. The kill invariant, the release timing and the sweep record order rest
   on simulation, and two guards for the cycle in which two synchronizers resolve differently are exercised by no bench.

@@ -401,8 +401,8 @@ edge at its start, and reports what is left of the 5 ns period. It must leave at
      - 50 ps
      -
 
-Group 3's line is the tightest. The check left 230.8 ps at SS and 2,858.5 ps at FF on the layout of run r3, and the
-layout of run r4 gives the same to 0.1 ps.
+Group 3's line is the tightest. The check left 230.8 ps at SS and 2,858.5 ps at FF on the layout of run r3, the
+layout of run r4 gives the same to 0.1 ps, and that of runs l5 and r5 leaves 218.2 ps at SS and 2,853.0 ps at FF.
 
 On the late side, ``scan_en`` must reach the ``SE`` pin of every scan flop before the next rising edge reaches that
 flop, 7.5 ns after the point, and the tester may use 1 ns of that time. ``scan_en`` is held by case analysis in

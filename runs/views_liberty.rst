@@ -147,3 +147,13 @@ Not checked
 Only the functional mode was compared, since the views are written from ``constraints/func.sdc`` alone. The flat sessions left
 four full-adder outputs (``CON``) without parasitics, none of which has a load. One SPEF served both corners (see the integration
 notes). The figures are of the run r4 layout and must be repeated on the final layout.
+
+On the layout of runs l5 and r5
+-------------------------------
+
+``make liberty-compare`` on the views of the flow of commit 51cd19b (the layout that run r5 judges; its routed DEF is the same
+file) passed with no fault at a tolerance of 5 ps. The derated model agreed with flat timing within 1.7 ps in every port group
+at SS and FF (ring inputs' setup slack, -1.6 ps at SS and -1.7 ps at FF). The largest difference at one port was the hold slack
+of ``tap_tms``, 5.5 ps lower in the model at SS, and that of ``ord_in_data[1]``, 4.9 ps higher at FF. The mean clock latency at
+the registers was 325.1 ps (SS) and 173.5 ps (FF) for ``core_clk``, 237.8 and 131.0 ps for ``ring_clk`` and 131.4 and 75.0 ps
+for ``tap_tck``.
