@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shift-clock offsets between the scan groups at their flops, and the delay lines against the scan_en change, at one corner."""
+"""Shift-clock offsets between the scan groups at their flops, and the delay lines and scan_en's tree against the scan_en change, at one corner."""
 import argparse
 import os
 import re
@@ -12,6 +12,14 @@ MIN_OFFSET_PS = 300.0
 # Least time from a line's last falling edge to the scan_en change, derived in
 # "Configuration ring, counters and test", section "Scan protocol"
 MIN_SCAN_EN_MARGIN_PS = 50.0
+# The late side: the tester changes scan_en one period after the last falling
+# edge and may take 1 ns to do it (the shift ports' input budget), and the next
+# rising edge follows 7.5 ns after that point. The timing run launches scan_en
+# from a falling edge, 2.5 ns ahead of the next rising edge, so the protocol
+# adds 5 ns to its slack.
+PROTOCOL_EXTRA_PS = 5000.0
+TESTER_PS = 1000.0
+MIN_LATE_MARGIN_PS = 0.0
 TIMEOUT_S = 1200
 
 # Group of a register clock: the root mux that drives it. The ring node's mux
@@ -22,6 +30,7 @@ FLOP = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_(R|L|SL)$")
 NUMBER = r"(-?[\d.]+(?:e[-+]?\d+)?)"
 LINE = re.compile(rf"arrival (\S+) (\S+) (\S+) {NUMBER} {NUMBER}$")
 DELAY_LINE = re.compile(rf"line (g[123]) (\d+) {NUMBER} {NUMBER} {NUMBER} {NUMBER}$")
+SCAN_ENABLE = re.compile(rf"scan_en (\d+) {NUMBER} (\S+)$")
 
 
 def routed(layout):
@@ -57,10 +66,10 @@ def run_sta(corner, layout, spef, work):
 def judge(report, corner=None, spans=None):
     failures = []
     if not Path(report).is_file():
-        return [f"no arrival report {report}"], None, None
+        return [f"no arrival report {report}"], None, None, None
     lines = Path(report).read_text().splitlines()
     if not lines or not lines[0].startswith("corner "):
-        return [f"{report} has no corner line"], None, None
+        return [f"{report} has no corner line"], None, None, None
     found_corner = lines[0].split()[1]
     if corner and found_corner != corner:
         failures.append(f"report is for corner {found_corner}, not {corner}")
@@ -69,10 +78,14 @@ def judge(report, corner=None, spans=None):
 
     arrivals = {group: [] for group in ORDER}
     delay_lines = {}
+    scan_enable = None
     skipped = {}
     for number, line in enumerate(lines[1:-1], 2):
         if found := DELAY_LINE.fullmatch(line.strip()):
             delay_lines[found[1]] = (int(found[2]), *map(float, found.groups()[2:]))
+            continue
+        if found := SCAN_ENABLE.fullmatch(line.strip()):
+            scan_enable = (int(found[1]), float(found[2]), found[3])
             continue
         match = LINE.fullmatch(line.strip())
         if not match:
@@ -120,6 +133,19 @@ def judge(report, corner=None, spans=None):
             failures.append(f"line {group} passes the falling edge on {margin:.1f} ps before scan_en may change, "
                             f"under {MIN_SCAN_EN_MARGIN_PS:.0f} ps")
 
+    late = None
+    if scan_enable is None:
+        failures.append("no scan_en figures")
+    elif scan_enable[0] == 0:
+        failures.append("no SE pin timed from scan_en")
+    else:
+        pins, slack, pin = scan_enable
+        late = slack + PROTOCOL_EXTRA_PS - TESTER_PS
+        print(f"scan_en: {pins} SE pins, worst setup slack {slack:.1f} ps at {pin} from a falling edge, {late:.1f} ps at the "
+              f"protocol's next edge after the tester's {TESTER_PS:.0f} ps, limit {MIN_LATE_MARGIN_PS:.0f} ps")
+        if late < MIN_LATE_MARGIN_PS:
+            failures.append(f"scan_en reaches {pin} {-late:.1f} ps after the protocol's next edge allows")
+
     smallest = None
     for earlier, later in zip(ORDER, ORDER[1:]):
         if earlier not in spans or later not in spans:
@@ -130,10 +156,10 @@ def judge(report, corner=None, spans=None):
         print(f"offset {earlier} to {later}: {offset:.1f} ps, limit {MIN_OFFSET_PS:.0f} ps, {verdict}")
         if offset < MIN_OFFSET_PS:
             failures.append(f"{later} starts {offset:.1f} ps after the end of {earlier}, under {MIN_OFFSET_PS:.0f} ps")
-    return failures, smallest, tightest
+    return failures, smallest, tightest, late
 
 
-def write_table(path, corner, report, spans, smallest, tightest, failures):
+def write_table(path, corner, report, spans, smallest, tightest, late, failures):
     lines = [f"# Shift-clock edges at the flops of each scan group at {corner}, ps, written by scripts/group_offsets.py",
              f"# from {Path(report).name}; a group's offset is its earliest edge less the latest edge of the group before",
              f"{'group':<6} {'earliest':>9} {'latest':>9} {'offset':>9}"]
@@ -148,6 +174,8 @@ def write_table(path, corner, report, spans, smallest, tightest, failures):
     margin = f"{tightest:.1f} ps" if tightest is not None else "none"
     lines.append(f"smallest offset {figure}, limit {MIN_OFFSET_PS:.0f} ps")
     lines.append(f"last delay-line edge ahead of the scan_en change by {margin}")
+    spare = f"{late:.1f} ps" if late is not None else "none"
+    lines.append(f"scan_en at every scan flop ahead of the protocol's next edge, after the tester's 1 ns, by {spare}")
     lines.append(f"check {'FAIL' if failures else 'PASS'}")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
@@ -175,15 +203,17 @@ def main():
         report = args.report
 
     spans = {}
-    failures, smallest, tightest = judge(report, args.corner, spans)
+    failures, smallest, tightest, late = judge(report, args.corner, spans)
     if args.output:
-        write_table(args.output, args.corner, report, spans, smallest, tightest, failures)
+        write_table(args.output, args.corner, report, spans, smallest, tightest, late, failures)
     for failure in failures:
         print(f"FAIL {failure}")
     figure = f"{smallest:.1f} ps" if smallest is not None else "none"
     margin = f"{tightest:.1f} ps" if tightest is not None else "none"
+    spare = f"{late:.1f} ps" if late is not None else "none"
     print(f"RESULT group offsets {args.corner}: smallest offset {figure}, limit {MIN_OFFSET_PS:.0f} ps; "
-          f"line edge ahead of the scan_en change by {margin}, limit {MIN_SCAN_EN_MARGIN_PS:.0f} ps; {'FAIL' if failures else 'PASS'}")
+          f"line edge ahead of the scan_en change by {margin}, limit {MIN_SCAN_EN_MARGIN_PS:.0f} ps; "
+          f"scan_en ahead of the next edge by {spare}, limit {MIN_LATE_MARGIN_PS:.0f} ps; {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 

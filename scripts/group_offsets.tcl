@@ -59,5 +59,26 @@ foreach group {1 2 3} {
   puts $stream "line g$group $stages [get_property $end arrival_max_rise] [get_property $end arrival_max_fall]\
     [get_property $start arrival_max_fall] $period"
 }
+
+# scan_en at the scan flops, the late side of the protocol
+# Case analysis holds scan_en in every mode, so its buffer tree is never timed
+# there. Here it is launched from the falling edge of scan_clk with no delay,
+# and each SE pin's setup slack is read against the next rising edge. The
+# bypass is no longer held, so each flop's capture edge is the earlier of its
+# two clock paths.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock scan_clk -clock_fall [get_ports scan_en]
+set worst {}
+set worst_pin {}
+set count 0
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"] {
+  set slack [get_property $pin slack_max]
+  incr count
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts $stream "scan_en $count $worst $worst_pin"
 puts $stream "end"
 close $stream

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The group offset judge passes groups 350 ps apart, and fails on close groups, late line edges and broken reports."""
+"""The group offset judge passes groups 350 ps apart, and fails on close groups, late line edges, a late scan_en and broken reports."""
 import subprocess
 import sys
 import tempfile
@@ -19,11 +19,13 @@ def report(corner="FF", starts=(100, 550, 1000, 1450), spread=100, end=True):
     lines.append("arrival scan_clk_ring DFFHQNx1_ASAP7_75t_R u_ring/CLK 1460.0 1470.0")
     lines.append("arrival scan_clk_g0 fakeram_256x64 u_sram_bank0.u_macro/clk 900.0 2000.0")
     lines += [f"line g{group} {10 * group} {400.0 * group} {2500 + 420.0 * group} 2500 5000" for group in (1, 2, 3)]
+    lines.append("scan_en 7 325.5 u_g3_b/SE")
     return "\n".join(lines + (["end"] if end else [])) + "\n"
 
 
 CASES = [
     ("groups 350 ps apart pass", report(), True, "RESULT group offsets FF: smallest offset 350.0 ps"),
+    ("scan_en 4.3 ns ahead of the next edge passes", report(), True, "scan_en ahead of the next edge by 4325.5 ps, limit 0 ps; PASS"),
     ("group 2 250 ps after group 1 fails", report(starts=(100, 550, 900, 1450)), False, "g2 starts 250.0 ps after the end of g1"),
     ("early ring flop counts in group 3", report().replace("u_ring/CLK 1460.0 1470.0", "u_ring/CLK 1100.0 1110.0"),
      False, "g3 starts 0.0 ps after the end of g2"),
@@ -33,8 +35,12 @@ CASES = [
     ("line edge 20 ps ahead of the scan_en change fails", report().replace("line g3 30 1200.0 3760.0", "line g3 30 1200.0 7480.0"),
      False, "line g3 passes the falling edge on 20.0 ps before scan_en may change, under 50 ps"),
     ("line edge 60 ps ahead of the scan_en change passes", report().replace("line g3 30 1200.0 3760.0", "line g3 30 1200.0 7440.0"),
-     True, "ahead of the scan_en change by 60.0 ps, limit 50 ps; PASS"),
+     True, "ahead of the scan_en change by 60.0 ps, limit 50 ps; scan_en ahead of the next edge by 4325.5 ps, limit 0 ps; PASS"),
     ("missing line figures fail", report().replace("line g2", "lime g2"), False, "unparsed"),
+    ("scan_en 4.4 ns short of the next edge fails", report().replace("scan_en 7 325.5", "scan_en 7 -4400.0"), False,
+     "scan_en reaches u_g3_b/SE 400.0 ps after the protocol's next edge allows"),
+    ("missing scan_en figures fail", report().replace("scan_en 7 325.5 u_g3_b/SE\n", ""), False, "no scan_en figures"),
+    ("no SE pin timed fails", report().replace("scan_en 7 325.5", "scan_en 0 325.5"), False, "no SE pin timed"),
     ("report cut short fails", report(end=False), False, "ends early"),
     ("unparsed line fails", report().replace("arrival scan_clk_g1 SDFHx1_ASAP7_75t_R u_g1_a/CLK 550.000",
                                              "arrival scan_clk_g1 SDFHx1_ASAP7_75t_R u_g1_a/CLK NaN"), False, "unparsed"),
