@@ -34,8 +34,9 @@ shift-group offsets        ``bisha_ksg.offsets_SS.txt``, ``bisha_ksg.offsets_FF.
 The pin order file lists every pin on the south edge from west to east with its layer, its x position in um and its place in
 the crossbar's order. ``make pin-order`` writes it from the routed DEF and fails unless exactly the listed pins lie on the
 south edge in the listed order. The offsets files give the earliest and latest shift edge at the flops of each scan group, each
-group's offset, the smallest offset and the lead of the last delay-line edge on the ``scan_en`` change, written by the own
-check of `Shift-group offsets`_ on the routed layout and its SPEF.
+group's offset, the smallest offset, the lead of the last delay-line edge on the ``scan_en`` change and the time that
+``scan_en`` has to spare at the scan flops before the protocol's next edge, written by the own check of `Shift-group offsets`_
+on the routed layout and its SPEF.
 
 There is one SPEF for both corners, since the ASAP7 kit has a single set of extraction rules. The corners differ in the cell
 libraries alone, so the top reads the same file with the SS and the FF Liberty.

@@ -411,8 +411,14 @@ whose last ``SE`` pin sees the change 2.41 ns after the pin at SS. A timing run 
 launched at the point (input delay 0 from the falling edge of ``scan_clk``) and the next edge 2.5 ns later, met setup
 through the bypass by 325.5 ps at worst (``SE`` of a cancel port's ``cxl_data`` flop). With the second dead cycle
 the next edge comes 5 ns later still, which leaves about 4.3 ns after the tester's 1 ns. A single dead cycle would
-leave this side 674.5 ps short, which is why the protocol skips two pulses. No own check measures this side on each
-layout; the scan shift simulation follows the protocol but has no wire delays.
+leave this side 674.5 ps short, which is why the protocol skips two pulses.
+
+The own check of the group offsets measures this side on each layout. It lifts the case analysis on ``scan_en``,
+launches it from the falling edge of ``scan_clk``, reads the setup slack of every ``SE`` pin against the next rising
+edge, adds the 5 ns of the second dead cycle and takes off the tester's 1 ns. What is left must not be negative.
+Without the case analysis each flop's capture edge is the earlier of its two clock paths, which errs on the safe
+side. On the layout of runs l5 and r5 the worst of the 15,448 ``SE`` pins (a desk flag flop) had 98.3 ps of slack
+from the falling edge at SS, so 4,098.3 ps are left at SS and 5,414.3 ps at FF.
 
 Simulation models
 -----------------
