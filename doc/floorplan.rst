@@ -69,14 +69,14 @@ buffers and repair are added. With ``A`` the area of the standard cells and ``M`
    W \times H = \frac{A + M}{0.54}, \qquad W = 1.6\,H .
 
 The height is rounded up to whole rows of 0.27 um and the width up to whole sites of 0.054 um, and the die adds 1.08 um
-(four rows) on every side for the pins. The starting utilization therefore comes out a hair under 54%.
+(four rows) on every side for the pins. The starting utilization therefore comes out slightly under 54%.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - quantity
-     - planned
+     - estimated
      - at RTL freeze (run r2)
    * - standard cells after the scan swap, ``A``
      - 7,500 um2
@@ -91,7 +91,7 @@ The height is rounded up to whole rows of 0.27 um and the width up to whole site
      -
      - 272.21 x 171.18 um
 
-The cells of the RTL take about twice the area that the plan estimated, so the core is larger than planned in both directions.
+The cells of the RTL take about twice the estimated area, so the core is larger than the estimate in both directions.
 
 At the RTL freeze the outline was fixed at 626 rows and 5,001 sites, which is the result of the sizing above for the frozen
 netlist (169.02 um and 270.05 um of core). ``flow/floorplan.tcl`` states these two numbers and only prints what the current
@@ -161,9 +161,9 @@ Pins
      - pins
    * - south
      - M5
-     - the 538 crossbar pins in the order of ``constraints/crossbar_pin_order.txt``, west to east, at an even pitch from the
-       west column's edge (plus its halo) to the east end of the core: ``ord_in_*`` and ``ord_out_*`` below the verdict
-       pipeline, ``ret_*`` and ``kill_*`` in the middle, ``cxl_*`` below the cancel queues
+     - the 538 crossbar pins in the order of ``constraints/crossbar_pin_order.txt``, west to east, from the west column's
+       edge (plus its halo) to the east end of the core, with ``ord_in_*`` and ``ord_out_*`` below the verdict pipeline,
+       ``ret_*`` and ``kill_*`` in the middle and ``cxl_*`` below the cancel queues
    * - west
      - M4
      - ``ring_in_*``, spread over the gap between the account and symbol macros
@@ -173,6 +173,9 @@ Pins
    * - north
      - M5
      - clocks, resets, test controls, scan ports and TAP pins, 0.48 um apart in the north centre
+
+The south pins are spread over that span and each is snapped to the 48 nm grid of the M5 tracks, so they are not at an even
+pitch. Neighbouring pins are 0.432 um apart, and 0.48 um apart at 50 places (pin order file of the layout of runs l5 and r5).
 
 Signals use M1 to M7. M1 holds only the cells' pins, and the router's wires start on M2. M8 and M9 carry the supplies only.
 
@@ -226,10 +229,10 @@ next, so each bundle holds three 2 um straps on a 4.4 um pitch. Each bump lands 
 ``scripts/bump_sources.py`` writes the bumps whose 16 um landing area lies inside the core into ``signoff/bumps.toml``, as two
 points 6 um apart on each strap of the bundle that reaches under the landing area, so that sign-off feeds every rail over the
 landing area rather than at one point. With two straps a bundle the functional peak read 2.409% on VSS (run r2), over the 2.4%
-limit; three straps read 2.23% (run r4).
+limit. With three straps it read 2.23% (run r4).
 
 The drop follows from the current that one bump carries and the sheet that spreads it. Each rail has 7 or 8 bumps, and the
-nearest bump of the same rail is 71 um away, so a bump feeds about 5,000 um2. At the plan's 1.4 to 1.9 W/mm2 and 1.25 times
+nearest bump of the same rail is 71 um away, so a bump feeds about 5,000 um2. At an estimated 1.4 to 1.9 W/mm2 and 1.25 times
 that power, a rail carries up to 180 mA at 0.63 V and a bump about 23 mA. M8 and M9 are about 0.4 ohm a square. The straps
 cover a fifth of the width in M9 and a third of the height in M8 for each rail, which makes a sheet of about 1.5 ohm a square
 for the current leaving a 16 um landing area. The drop to the edge of a bump's region, about 40 um out, is then
@@ -249,10 +252,16 @@ where the trunks run. The macros' clock pins leave their root before the tree is
 their group, since the builder would otherwise clock them on a tree of their own, well apart from the registers they talk to.
 The delay lines and clock muxes are kept from every repair, because the shift stagger rests on their delays.
 
+The ring root's tree is built on its own and is not balanced against group 3's, although both take group 3's delay line in
+shift. On the layout of run r4 this put the ring's flops 70 ps (SS) and 36 ps (FF) ahead of group 3's earliest flop. Buffering
+the ring root up to group 3's latency was measured and not taken, because it saved about 95 hold buffers and made no failing
+check pass (run record *Group 3's clock spread in shift and the ring-node root*).
+
 Repair after the tree reads the constraints of all four modes, each at SS and FF, so hold buffers for the shift stagger and
 setup repair of the functional paths are judged together. Global and detailed route keep signal wires on M2 to M7, and the
 detailed route follows the fill. With M1 open to it, the router had joined pairs of pin vias by short M1 jumpers beside the
-pins' centre lines, which widened M1 over the cells' V0 cuts (rule V0.M1.AUX.3, runs r2 and r4). The final stage extracts the routed design and writes each mode's slack at SS and FF.
+pins' centre lines, which widened M1 over the cells' V0 cuts (rule V0.M1.AUX.3, runs r2 and r4). The final stage extracts the
+routed design and writes each mode's slack at SS and FF.
 
 Checks
 ------
