@@ -3,12 +3,9 @@ BISHA-KSG specification
 
 BISHA-KSG checks every order of one client port group against the kill switches of its firm, desk, account, symbol and session, and
 cancels the live orders under a node once that node is killed. The gateway chip carries four copies. Each is one flat block,
-``bisha_ksg``, in ASAP7 at 1.03125 GHz (969.697 ps), the 25GbE lane rate divided by 25, with 14 SRAM macros and about 50,000 placed
-instances. It abuts the session crossbar on its south edge. What is seen at its ports and registers is specified in
-:doc:`interface`; this page describes how the block does it.
-
-.. contents::
-   :local:
+``bisha_ksg``, in ASAP7 at 1.03125 GHz (969.697 ps), the 25GbE lane rate divided by 25, with 14 SRAM macros. It was
+estimated at about 50,000 placed instances, and the frozen RTL gives about twice that (see RTL freeze below). It abuts the
+session crossbar on its south edge. Its ports and registers are specified in :doc:`interface`.
 
 Operation
 ---------
@@ -100,7 +97,7 @@ quarter of the scan flops within 10%, which keeps the peak shift current of the 
 The TAP's 81 flops run on ``tap_tck`` and are not scanned.
 
 Every unit takes an active-high synchronous reset. The top gives the functional units ``rst_core`` or'ed with ``bist_busy``, so that a
-BIST run leaves them as after reset; only ``ksg_mbist`` sees ``rst_core`` alone.
+BIST run leaves them as after reset. Only ``ksg_mbist`` sees ``rst_core`` alone.
 
 The signals between the verdict pipeline and the live table, all on ``core_clk``:
 
@@ -113,8 +110,8 @@ The signals between the verdict pipeline and the live table, all on ``core_clk``
      - meaning
    * - ``acc_valid``, ``acc_handle[10:0]``, ``acc_entry[63:0]``
      - verdict
-     - registered, aligned with ``ord_out_*``: an accepted order; the live table marks the handle LIVE and buffers the entry at the
-       edge that ends this cycle
+     - registered and aligned with ``ord_out_*``, an accepted order. The live table marks the handle LIVE and buffers the entry
+       at the edge that ends this cycle.
    * - ``chk_handle[10:0]``
      - verdict
      - the handle of the order two cycles before its verdict register
@@ -156,16 +153,16 @@ holds the table (``km_acct_*``, ``km_sym_*``, ``hold_orders``).
 
 Account writes from the ring reach the kill manager as a one-cycle pulse ``cfg_acct_valid`` with ``cfg_acct_index[11:0]``,
 ``cfg_acct_desk[7:0]`` and ``cfg_acct_firm[5:0]``, and are answered by a pulse ``cfg_acct_done``. ``init_done`` from the kill manager
-tells that the tables have been cleared after reset; it is the ring's STATUS bit 0 after synchronization.
+tells that the tables have been cleared after reset. After synchronization it is the ring's STATUS bit 0.
 
 Event pulses for the counters come from the unit that sees the event: ``ev_order``, ``ev_accept``, ``ev_reject`` (verdict),
 ``ev_kill``, ``ev_release``, ``ev_drop`` (kill manager), ``ev_cancel[3:0]``, ``ev_stale[3:0]``, ``ev_queue_full[3:0]`` (cancel ports
-and sweeper), ``ev_retire[2:0]`` (a count of 0 to 4, live table), ``ev_handle_busy`` (from the verdict output), ``ev_pass`` (sweeper) and ``ev_flush``
-(live table).
+and sweeper), ``ev_retire[2:0]`` (a count of 0 to 4, live table), ``ev_handle_busy`` (from the verdict output), ``ev_pass``
+(sweeper) and ``ev_flush`` (live table).
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 7a71aa2. At 1.6:1 and 54% starting utilization the core is 270.05 x 169.02 um and the die
-272.21 x 171.18 um. Synthesis gives 96,134 cells (95,894 logic cells and 15,529 registers), and the routed layout of run r2
-holds 111,470 placed cells. A later change of the RTL needs a reason from a report, a review or a failing test.
+The RTL is frozen as of commit 7a71aa2. Synthesis in run r2 gave 96,134 cells (95,894 logic cells and 15,529 registers), and
+the routed layout of run r2 holds 111,470 placed cells. The outline sized from that netlist is given in :doc:`floorplan`,
+section "Outline". A later change of the RTL needs a reason from a report, a review or a failing test.
