@@ -1,18 +1,18 @@
 BISHA-KSG interface
 ===================
 
-This page specifies what is seen at the ports and registers of ``bisha_ksg``: the transfers, the field layouts, the latencies, the
-register map of the configuration ring and the test access port, what each reset does, and the outcome wherever two requests meet on
-one handle, node, word or port. The testbench is written from it.
+``bisha_ksg`` takes orders, retires and kill commands on its south edge, returns every order with its verdict, acknowledges every
+command, and sends cancels to four exchange ports, all on ``core_clk``. The configuration ring and the test access port reach its
+registers on clocks of their own. The testbench is written from this page.
 
 Conventions
 -----------
 
 Every port except the ring and TAP ports is timed by ``core_clk``. A signal is said to be *in cycle n* when it is sampled at rising
 edge *n* of its clock. A valid/ready *transfer* happens at edge *n* when valid and ready are both 1 in cycle *n*. Ready outputs are
-registered and never depend on the valid input of the same cycle. A sender may raise or drop valid at any time; data is taken only at
-a transfer. Pulse outputs without ready (``ord_out_valid``, ``kill_ack_valid``, ``cxl_valid``) are taken by the receiver whenever they
-are 1. Retire and credit inputs are pulses without ready: every cycle in which they are 1 counts once.
+registered and never depend on the valid input of the same cycle. A sender may raise or drop valid at any time, and data is taken
+only at a transfer. Pulse outputs without ready (``ord_out_valid``, ``kill_ack_valid``, ``cxl_valid``) are taken by the receiver
+whenever they are 1. Retire and credit inputs are pulses without ready: every cycle in which they are 1 counts once.
 
 Bit 0 is the least significant bit. Fields marked reserved are driven as 0 and ignored on input.
 
@@ -86,7 +86,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - the sixteen scan chains; ``scan_out`` is 0 until the chains are stitched
+     - the sixteen scan chains. The RTL drives ``scan_out`` as 0, and scan stitching in the layout connects the chains to it.
 
 The south edge carries the order, retire, kill and cancel ports in the session crossbar's pin order (``constraints/crossbar_pin_order.txt``).
 
@@ -104,7 +104,7 @@ Order record
      - notes
    * - 10:0
      - handle
-     - 2,048 handles; a handle names one order from its acceptance until its retire
+     - 2,048 handles. A handle names one order from its acceptance until its retire.
    * - 18:11
      - session
      - 256 sessions
@@ -210,7 +210,7 @@ Each retire port carries a 16-bit word.
      - reserved
 
 Kinds 0 to 2 free the handle from any state. A retire of a FREE handle changes nothing. Kind 3 is ignored.
-Several ports may name one handle in one cycle; the handle is freed once and each retire is counted.
+Several ports may name one handle in one cycle. The handle is then freed once and each retire is counted.
 
 Kill commands
 -------------
@@ -226,7 +226,7 @@ Kill commands
      - 0 kill, 1 release, 2 session drop, 3 invalid
    * - 4:2
      - level
-     - 0 firm, 1 desk, 2 account, 3 symbol, 4 session, 5 to 7 invalid; ignored by a session drop
+     - 0 firm, 1 desk, 2 account, 3 symbol, 4 session, 5 to 7 invalid, ignored by a session drop
    * - 18:5
      - node
      - firm below 64, desk below 256, account below 4,096, symbol below 16,384, session below 256
@@ -237,7 +237,7 @@ Kill commands
      - reserved
      -
 
-A session drop is a kill of the session given as node; its acknowledgement carries level 4. A command with operation 3, level 5 to 7
+A session drop is a kill of the session given as node, and its acknowledgement carries level 4. A command with operation 3, level 5 to 7
 or a node out of its level's range is acknowledged with status INVALID and changes nothing.
 
 Acknowledgement
@@ -292,7 +292,7 @@ last sweep of the node that was queued before it ends. The command port stays op
 
 * A kill or session drop of the node that arrives while a release waits cancels the release: the release is acknowledged SUPERSEDED,
   then the kill is acknowledged DONE, and the flag stays set.
-* A second release of the node while one waits supersedes the first, which is acknowledged SUPERSEDED; the second takes its place.
+* A second release of the node while one waits supersedes the first, which is acknowledged SUPERSEDED, and the second takes its place.
 * A release of a node that is not killed is acknowledged DONE and changes nothing.
 
 Let the release be transferred at edge *c* and acknowledged DONE in cycle *a*: an order under the node whose verdict is in cycle *c*
@@ -371,8 +371,8 @@ possibly changed as below. A frame is two words in consecutive cycles with valid
 
 A node that receives a header with served 0 and hop count 0 serves the frame: a write stores the data word into the register, a read
 replaces the data word with the register's value, and the header leaves with served 1. A header with served 0 and a hop count above 0
-leaves with the count less one. A frame with served 1 passes unchanged. A write to an unknown or read-only address changes nothing; a
-read of an unknown address returns 0. The frame is served even so.
+leaves with the count less one. A frame with served 1 passes unchanged. A write to an unknown or read-only address changes nothing,
+and a read of an unknown address returns 0. The frame is served even so.
 
 Ring registers
 ~~~~~~~~~~~~~~
@@ -418,7 +418,7 @@ Ring registers
    * - 0x008
      - SNAP
      - write
-     - any write copies all counters into the snapshot registers, unless a snapshot is busy, when it is ignored; reads 0
+     - any write copies all counters into the snapshot registers, unless a snapshot is busy, when it is ignored. Reads 0.
    * - 0x010 to 0x02F
      - COUNT
      - read
@@ -483,7 +483,7 @@ Shift-IR and Shift-DR states, and data is shifted least significant bit first.
      - 32 bits, 0x1B150001
    * - 0x8
      - MBIST_CTRL
-     - 1 bit, captures 0; Update-DR with 1 starts BIST
+     - 1 bit, captures 0. Update-DR with 1 starts BIST.
    * - 0x9
      - MBIST_STATUS
      - 17 bits, captured at Capture-DR
@@ -495,10 +495,10 @@ MBIST_STATUS holds bit 0 running, bit 1 done, bit 2 fail, and bits 16:3 one fail
 bit 11 the account table, bit 12 the symbol flags, bits 13 to 16 cancel queues 0 to 3.
 
 BIST starts only while MBIST_CTRL is the current instruction and the core is out of reset. It runs a March C- test over all 14 macros in
-parallel at the core clock and ends within 4,000 core cycles of the Update-DR that started it. While it runs, ``ord_in_ready`` and ``kill_ready`` are 0, retires and
-credits are ignored and no cancel leaves. It overwrites every table, so when it ends the core starts again as after a core reset:
-every handle FREE, every flag clear, the account table and symbol flags zero, credits and counters 0. Only the status survives, until
-the next start or core reset.
+parallel at the core clock and ends within 4,000 core cycles of the Update-DR that started it. While it runs, ``ord_in_ready`` and
+``kill_ready`` are 0, retires and credits are ignored and no cancel leaves. It overwrites every table, so when it ends the core
+starts again as after a core reset: every handle FREE, every flag clear, the account table and symbol flags zero, credits and
+counters 0. Only the status survives, until the next start or core reset.
 
 Resets
 ------
@@ -516,13 +516,14 @@ Each reset acts on its own domain. No port accepts a transfer while the logic be
        BIST status cleared and a running BIST stopped. From the third edge after ``rst_n`` is sampled low (the reset
        synchronizer takes two), ``ord_out_valid``, ``kill_ack_valid`` and ``cxl_valid`` are 0 until reset ends, and
        ``ord_in_ready`` and ``kill_ready`` are 0 until the initialization after reset has cleared the account table and symbol
-       flags (about 260 cycles after ``rst_n`` rises). At the two edges before, all five may still show the traffic in flight. ``rst_n`` must be held low for at least two core cycles. Retires and credits are
-       ignored meanwhile. The ring keeps its registers; STATUS bit 0 falls, an account write in flight is lost (ERROR bit 1) and a
-       snapshot in flight ends with the snapshot registers cleared. A BIST start that the TAP sent before the reset is not replayed.
+       flags (about 260 cycles after ``rst_n`` rises). At the two edges before, all five may still show the traffic in flight.
+       ``rst_n`` must be held low for at least two core cycles. Retires and credits are ignored meanwhile. The ring keeps its
+       registers. STATUS bit 0 falls, an account write in flight is lost (ERROR bit 1) and a snapshot in flight ends with the
+       snapshot registers cleared. A BIST start that the TAP sent before the reset is not replayed.
    * - ``ring_rst_n``
      - Clears the ring node: its registers, its frame in progress and its busy bits. Words arriving while the ring node is in reset
-       are dropped and ``ring_out_valid`` is 0. Words at the first two ring edges that sample ``ring_rst_n`` high are dropped; the
-       third is taken. ``ring_rst_n`` must be held low for at least two ring cycles. The core is not affected: an
+       are dropped and ``ring_out_valid`` is 0. Words at the first two ring edges that sample ``ring_rst_n`` high are dropped, and
+       the third is taken. ``ring_rst_n`` must be held low for at least two ring cycles. The core is not affected: an
        account write or snapshot already taken by the core completes there, and its completion is not reported to the ring after the
        reset, nor replayed.
    * - ``tap_trst_n``
@@ -543,11 +544,12 @@ Collisions
    * - an order and a retire of its handle
      - decided by the retire rule above (transfer at *r-2* or later sees the handle free)
    * - an acceptance and a retire of the same handle at one edge
-     - the acceptance wins; the retire finds a FREE handle and changes nothing
+     - the acceptance wins, and the retire finds a FREE handle and changes nothing
    * - a sweep match and a retire of the same handle
-     - a retire applied before the match commits wins and no cancel is owed; one applied later frees the handle and stops the cancel
+     - a retire applied before the match commits wins and no cancel is owed. One applied later frees the handle and stops the
+       cancel.
    * - a cancel and a retire of the same handle
-     - the cancel may still leave up to cycle *r+3*; the handle is FREE afterwards either way
+     - the cancel may still leave up to cycle *r+3*, and the handle is FREE afterwards either way
    * - several retire ports naming one handle in one cycle
      - freed once, each counted
    * - a kill and orders under its node
@@ -555,10 +557,11 @@ Collisions
    * - a kill and a waiting release of the same node
      - the release is SUPERSEDED and the flag stays set
    * - an account or symbol kill and orders reading the same or another word of that table
-     - each order reads either the word before or after the kill's write and the race rule covers the first case; no other account or
-       symbol changes
+     - each order reads either the word before or after the kill's write, and the race rule covers the first case. No other
+       account or symbol changes.
    * - an account write from the ring and a kill of the same account
-     - both are read-modify-writes, done one after the other in the order the kill manager took them; each keeps the other's field
+     - both are read-modify-writes, done one after the other in the order the kill manager took them, and each keeps the other's
+       field
    * - a credit and a cancel on one port in one cycle
      - both count
    * - a kill command while all sweep records are in use
