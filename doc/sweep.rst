@@ -5,9 +5,8 @@ These three units keep every accepted order, find the live orders under a kill a
 ``ksg_live_table`` holds the handle states, the stored exchange ports, the eight bank macros' functional
 ports, the retire ports and the write buffers. ``ksg_sweeper`` runs passes over the table and matches
 entries against up to ``KILL_SLOTS`` kills. One ``ksg_cancel_port`` per exchange port turns queue words into
-cancels. What the ports of the block show is in :doc:`interface`, and the signals to the verdict pipeline and the
-kill manager are those of :doc:`specification`. This page covers how the units work inside and the signals
-between them.
+cancels. The ports of the block are specified in :doc:`interface`, and the signals to the verdict pipeline and
+the kill manager in :doc:`specification`.
 
 Handle states
 -------------
@@ -148,8 +147,8 @@ Rescans
 A pass also starts when a port has its rescan flag set and its queue and emitter are empty. That port is then
 rescanned by the pass. Its word for a row holds the handles OWED on that port from the look-ahead, together
 with the pass's own matches. The look-ahead carries the stored port, so a rescan needs no bank data, and a pass
-without kills reads no bank and holds no row. Rescans ride along with kill passes, so a port without credits
-costs kill throughput only when no kill is queued. ``ev_pass`` counts every pass, with or without kills.
+without kills reads no bank and holds no row. A rescan shares its pass with any queued kills, so a port without
+credits costs kill throughput only when no kill is queued. ``ev_pass`` counts every pass, with or without kills.
 ``sw_take`` and ``sw_pass_done`` belong to passes with kills only.
 
 Cancel ports
@@ -266,11 +265,12 @@ Timing
 The paths that fill the cycle are the lookups that select one row out of 256 in every bank: ``chk_busy``, the
 look-ahead and the fetch for the emitters. Each selects by a one-hot row line, so that the select fans out over
 eight gates a row and not over every multiplexer. Retires are counted without a lookup, one cycle after they are
-applied; a lookup of each retire's handle for a count of retires of free handles cost about 7,000 cells and was
-left out. ``chk_busy`` can't be split without changing its timing at the interface. In a trial
-synthesis of the three units with the slow-corner library and the synthesis tool's layout estimate, the fetch
-into the cancel ports and the ``chk_busy`` path had the least slack, about zero. Placement has to confirm
-both.
+applied. A lookup of each retire's handle for a count of retires of free handles cost about 7,000 cells and was
+left out. ``chk_busy`` can't be split without changing its timing at the interface. In a trial synthesis of the
+three units with the slow-corner library and the synthesis tool's layout estimate, the fetch into the cancel
+ports and the ``chk_busy`` path had the least slack, about zero. In the placement of run p2 (``KILL_SLOTS`` 4,
+ideal clocks, SS) the closest endpoints were the live table's look-ahead registers at +43.7 ps, with a cancel
+port's count register next at +46.1 ps. The routed layout of run r2 met setup in every mode, +34.5 ps at worst.
 
 Known weaknesses
 ----------------
