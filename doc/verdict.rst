@@ -8,7 +8,7 @@ keeps the sweep records that the sweeper works through. The verdict pipeline and
 the two table macros, and the kill manager is in shift group 2. All three run on ``core_clk`` and take
 the synchronous reset ``rst``, which the top drives with the core reset or'ed with ``bist_busy``.
 
-The key idea is that the kill manager never changes a flag behind the pipeline's back. In the cycle in which it writes a
+The kill manager never changes a flag without telling the verdict pipeline. In the cycle in which it writes a
 flag it also broadcasts the level, node and direction of the write to the verdict pipeline. The pipeline compares the
 node with every order that has already read that flag and has not yet been given its verdict. A kill sets the race bit of such an order,
 and a release clears the flag bit that the order read. The command is acknowledged at the edge that writes the flag, so
@@ -82,7 +82,7 @@ away from the macro around its read-modify-write (see below), so stages 0 to 2 a
 is written.
 
 ``ord_in_ready`` is a register loaded with ``init_done && !hold_orders && !wbuf_throttle`` and cleared by ``rst``. The pin
-registers load every cycle. A second flop remembers the ready value of the cycle, so a transfer at edge *n* is recognised
+registers load every cycle. A second flop remembers the ready value of the cycle, so a transfer at edge *n* is recognized
 in cycle *n+1* from the pin register and that flop. A transfer at an edge at which ``rst`` is 1 is dropped.
 
 The macro ports are driven from stage 0 unless the kill manager asserts ``km_acct_ce`` or ``km_sym_ce``. Chip enable is
@@ -289,7 +289,7 @@ The interface leaves these points to the design.
 * An account write from the ring and a command are done one after the other in the order the manager starts them.
 * ``cfg_acct_done`` is a one-cycle pulse from a register, in the cycle after the edge that writes the word.
 * The event pulses ``ev_kill``, ``ev_release`` and ``ev_drop`` are decoded from the acknowledgement register and come with
-  every DONE acknowledgement, including that of a completed release. ``ev_order`` is the recognised transfer in stage 0,
+  every DONE acknowledgement, including that of a completed release. ``ev_order`` is the recognized transfer in stage 0,
   ``ev_accept`` and ``ev_reject`` come with the verdict.
 
 Signals between these units
@@ -376,6 +376,7 @@ Weaknesses
   each.
 * The symbol flag select behind the macro read data is the longest path of the verdict pipeline. The session multiplexer
   of the flags lies on a path from a verdict register through ``ksg_flags`` and back, and the decode of the queue head
-  feeds ``kill_ready``. All three need watching in the first layout.
+  feeds ``kill_ready``. All three were expected to be tight before the first layout. The routed layout of run r2 met
+  setup in every mode, +34.5 ps at worst.
 * The assertions cover single-cycle conditions only. The invariant itself, the release timing and the sweep record order
   rest on simulation.
