@@ -63,7 +63,7 @@ Message model
      - five levels of nodes
    * - ``KILL_SLOTS``, sweep records
      - 2, 2
-     - 4, 16
+     - 2, 16
    * - cancel queue depth
      - 1 word
      - 128 words, a read register and two word slots
@@ -117,7 +117,7 @@ port. The block must then drain, with every command acknowledged and every owed 
      - 1
      - 3
      - 3
-     - lost words, rescans riding along with a kill pass, and all of the above on one port
+     - lost words, rescans in a pass with kills, and all of the above on one port
 
 The other sizes are those of the message model.
 
