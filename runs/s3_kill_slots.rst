@@ -1,9 +1,9 @@
 Run s3: choosing KILL_SLOTS from the synthesis count
 ====================================================
 
-The plan sizes the block at about 50,000 placed instances and lets ``KILL_SLOTS`` (kills matched per sweep pass) move between 2
-and 8 to come nearest that figure. We synthesized the same RTL (commit d22ed19 for 4, and the same RTL with the parameter changed for 2 and 8) at the slow corner with three values, with only
-the top's parameter changed.
+The specification estimates the block at about 50,000 placed instances and lets ``KILL_SLOTS`` (kills matched per sweep pass)
+move between 2 and 8 to come nearest that figure. We synthesized the RTL of commit d22ed19 at the slow corner with three values
+of the parameter, changing only the top's parameter (it was 4 in that commit).
 
 .. list-table::
    :header-rows: 1
