@@ -45,11 +45,14 @@ facts of one corner. Since no D pin is sampled while ``scan_en`` is 1, the shift
 in one line, and makes the functional outputs false, which the tester does not strobe in shift. The same session on the same
 layout then finished in 4.5 minutes, with hold met on every SI path (worst +29 ps at SS).
 
-M9 width. The interleaved bump straps were 10 um wide, and the deck allows 2 um. Each rail now gets a bundle of four 1.8 um
-straps on a 2.4 um pitch, and the bump sources sit on the straps of the bundle that lie under the landing area.
+M9 width. The interleaved bump straps were 10 um wide, and the deck allows 2 um. Each rail was then given a bundle of four
+1.8 um straps on a 2.4 um pitch, and the bump sources sit on the straps of the bundle that lie under the landing area. The
+bundle changed again later, to two 2 um straps in run r2 and three in run r4.
 
 Queue pins. The router's wires to the pins of the mirrored queue register files run onto the macros' M4 supply bars. Moving
-the mirrored macros 20 nm west took the router's count from 873 to 16 in a later run of the flow.
+the mirrored macros 20 nm west took the router's count from 873 to 16 in a later run of the flow. That shift only moved the M5
+track. Run l5 moved each register file clear of both the M3 and the M5 tracks and left no router fault (record *Run l5:
+register-file pin access and the M1 jumpers*).
 
 Structure and crossings. The reserved fields are listed under ``[[allow]]`` with their reason, and the BIST status entry names
 the synthesized registers. Both checks passed in a rerun on the same layout (``--only structure,crossings``).
