@@ -5,7 +5,7 @@ Run r2 judged the routed layout of the flow at commit e0f04b9 with the functiona
 same flow with the ring-node flops kept off the chain ends and the shift SDC's reset input delay (also commit e0f04b9), with the
 shift workload. The two layouts differ only in the order of one scan chain, and had the same timing in the flow's own final
 reports to within 13 ps. Both ran as ``signoff run`` on a copy of ``signoff/bisha_ksg.toml`` whose ``[files]`` named the build
-folder of that layout, r2 with ``-j 4`` and r3 with ``-j 3 -D workload=shift``, on this machine's 47 GB.
+folder of that layout, r2 with ``-j 4`` and r3 with ``-j 3 -D workload=shift``, on a machine with 47 GB of memory.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ folder of that layout, r2 with ``-j 4`` and r3 with ``-j 3 -D workload=shift``, 
      - not reached when this record was written
    * - clocks, sdc, constrained, exceptions
      - error: the shift-mode timing session at SS had not finished after 60 minutes
-     - not reached when this record was written
+     - error: the same time-out
    * - mutants
      - 25 of 30 (bar 26), 20 of 20 in control logic
      - \-
@@ -63,8 +63,12 @@ two LVS shorts at the queue pins.
 
 The routing faults sit at the M4 pins of the mirrored and unmirrored cancel-queue register files, whose supply bars start 24 nm
 inside the pin edge. The router's pin wires reach over the bar ends. Moving the macros 20 nm took the count from 873 to 19, and a
-blockage over the bars made it worse (577). This needs a pin-access fix at those macros, for example an ECO stage that reroutes
-the few nets with the bars as obstructions, which was not tried.
+blockage over the bars made it worse (577). This needed a pin-access fix at those macros. Run l5 made it by moving each register
+file clear of the M3 and M5 tracks, which left no router fault and no LVS short (record *Run l5: register-file pin access and
+the M1 jumpers*).
 
-The shift-mode audit session at SS stalled after the port ``tap_tms`` in both runs, while its fact collection took 4 minutes and
-the other modes' audits finished. Its cause was not found. The same checks pass on the placed layout in the early run of CI.
+The shift-mode audit session at SS stopped writing after the port ``tap_tms`` in both runs, while its fact collection took 4
+minutes and the other modes' audits finished. The same checks pass on the placed layout in the early run of CI. Run a1 later
+found the session slow rather than stuck. Every search from an input takes about 4.5 s in shift against 0.6 s in func, and
+the whole session needs about 70 minutes on one thread (record *Run a1: why the shift-mode timing audit at SS outlasted its
+time-out*).
