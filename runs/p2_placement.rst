@@ -14,5 +14,5 @@ selects::
   u_live_table.g_bank[5].u_bank.ahead_owed_q[1]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  900.2  856.6   43.7 (MET)
   u_cancel_port2.count_q[7]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)                   898.3  852.2   46.1 (MET)
 
-This meets the specification's bound of -48 ps on placed func-mode slack before the clock tree. Scan stitching, the clock tree, OCV at the final
-parasitics and hold repair were not yet in this run.
+This meets the specification's bound of -48 ps on placed func-mode slack before the clock tree. Scan stitching, the clock
+tree, OCV at the final parasitics and hold repair were not yet in this run.
