@@ -37,7 +37,7 @@ under ``build/flow/``. ``make views`` runs them in order and restarts from the f
      - design repair and legalization
    * - cts
      - ``flow/cts.tcl``
-     - trees of the four group roots, the ring root and ``tap_tck``; macro clock pins hung on their group's leaves
+     - trees of the four group roots, the ring root and ``tap_tck``, with the macro clock pins hung on their group's leaves
    * - repair
      - ``flow/repair.tcl``
      - setup and hold repair of all four modes at SS and FF, with propagated clocks
@@ -118,13 +118,13 @@ left between a macro and the edge.
      - west edge, from the south-west corner up
    * - ``u_sram_symbol``
      - MY
-     - west edge, from the north-west corner down; the gap between the two macros holds the ``ring_in_*`` pins
+     - west edge, from the north-west corner down, with the ``ring_in_*`` pins in the gap between the two macros
    * - ``u_sram_bank0`` to ``u_sram_bank3``
      - MY, R0, MY, R0
      - north band, west of the centre: pairs (0, 1) and (2, 3), each pair's pins facing a 12 um channel between them
    * - ``u_sram_bank4`` to ``u_sram_bank7``
      - MY, R0, MY, R0
-     - north band, east of the centre, pairs (4, 5) and (6, 7) alike; the east pair is flush with the east edge
+     - north band, east of the centre, pairs (4, 5) and (6, 7) alike, the east pair flush with the east edge
    * - ``u_sram_queue0`` to ``u_sram_queue3``
      - MY, R0, MY, R0
      - south-east, 12 um above the south edge, pairs (0, 1) and (2, 3) facing 12 um channels, port 3 furthest east
@@ -200,7 +200,7 @@ Power grid
      - vertical
      - 0.12 um
      - 5.4 um
-     - VDD and VSS 0.072 um apart; over the macros, their own straps join the macros' M4 bars
+     - VDD and VSS 0.072 um apart. Over the macros, their own straps join the macros' M4 bars.
    * - M6
      - horizontal
      - 0.288 um
@@ -220,7 +220,7 @@ Power grid
      - vertical
      - 2.0 um
      - 50 um
-     - three VDD straps and three VSS straps under every bump column on a 4.4 um pitch; joined to M8 with a cut pitch of 0.114 um
+     - three VDD straps and three VSS straps under every bump column on a 4.4 um pitch, joined to M8 with a cut pitch of 0.114 um
 
 The package's bumps lie on a 50 um grid from (25, 25) of the die, VDD and VSS alternating in a checkerboard. A straight strap
 under a column would touch both rails, so each column gets an interleaved pair of bundles: VDD centred 7 um west of the bump
