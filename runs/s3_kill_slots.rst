@@ -34,4 +34,4 @@ parameter.
 With ``KILL_SLOTS`` at 2 the workload run measured ``kills_per_kcycle`` 7.619 against the uncontended 7.81, an efficiency of
 0.975 (limit 0.70). The runs workload, starve, release, one_bank, rmw and reuse passed in Verilator at that value before the
 commit. The placement of run p2 (``KILL_SLOTS`` 4) had 43.7 ps of setup slack with ideal clocks, so the smaller sweeper is not
-needed for timing; it was chosen for size alone.
+needed for timing. It was chosen for size alone.
