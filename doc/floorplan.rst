@@ -37,7 +37,7 @@ under ``build/flow/``. ``make views`` runs them in order and restarts from the f
      - design repair and legalization
    * - cts
      - ``flow/cts.tcl``
-     - trees of the four group roots, the ring root and ``tap_tck``, with the macro clock pins hung on their group's leaves
+     - trees of the four group roots, the ring root and ``tap_tck``, with the macro clock pins connected to their group's leaves
    * - repair
      - ``flow/repair.tcl``
      - setup and hold repair of all four modes at SS and FF, with propagated clocks
@@ -248,7 +248,7 @@ by case analysis get theirs by name. The chains are then stitched by location: t
 10 um from west to east, up one column and down the next, and cut into four chains of equal length.
 
 The clock tree builder gets six roots: the four group muxes, the ring mux and ``tap_tck``. The clock wires are estimated on M5,
-where the trunks run. The macros' clock pins leave their root before the tree is built and are then hung on the nearest leaf of
+where the trunks run. The macros' clock pins leave their root before the tree is built and are then connected to the nearest leaf of
 their group, since the builder would otherwise clock them on a tree of their own, well apart from the registers they talk to.
 The delay lines and clock muxes are kept from every repair, because the shift stagger rests on their delays.
 
