@@ -77,7 +77,7 @@ Sweep pipeline
 A pass starts in the cycle after the sweeper sees queued records or a port to rescan. In the start cycle
 ``sw_take`` is 1 and the slots load ``kq_level`` and ``kq_node`` of the first min(``kq_count``, ``KILL_SLOTS``)
 records at the edge that ends it. Rows 0 to 255 are then issued one a cycle. The look-ahead needs the row one
-cycle before its issue, so the sweeper gives both ``sw_row`` and ``sw_row_next``, and the live table turns the
+cycle before its issue, so the sweeper gives both ``sw_row`` and ``sw_row_next``, and the live table rotates the
 one-hot line of ``sw_row`` by one place when the row advances.
 
 For a row issued in cycle *k* and read at edge *k+1*:
