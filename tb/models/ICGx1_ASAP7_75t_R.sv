@@ -1,0 +1,21 @@
+// Behavioural model of the kit cell of the same name
+// The enable latch updates with a nonblocking assignment, so that it opens
+// after the flip-flops of the same edge have taken their values.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable <= ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
