@@ -1,7 +1,9 @@
-# Simulator runs behind the own checks: Poppy runs the reset bench and the
-# scan shift bench, in four states, and exits 1 on $error.
+# Simulator runs behind the own checks: Poppy runs the reset bench, the scan shift
+# bench and the testbench's bist run on a netlist, in four states, and exits 1 on $error.
 
 KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+# Our own models of the kit cells that the RTL's wrappers instantiate
+OWN_CELL_MODELS = $(addprefix tb/models/,$(addsuffix _ASAP7_75t_R.sv,DFFHQNx1 ICGx1 AO22x2 INVx1 HB4xp67))
 MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 SIM_TIMEOUT ?= 900
 SIM_THREADS ?= 4
@@ -9,7 +11,7 @@ SIM_THREADS ?= 4
 # reset_x_rtl OUT_DIR TOP_FILE: the RTL from all-X, with TOP_FILE in place of rtl/bisha_ksg.sv
 define reset_x_rtl
 	mkdir -p $(1)
-	timeout $(SIM_TIMEOUT) poppy sim $(patsubst rtl/bisha_ksg.sv,$(2),$(RTL_FILES)) tb/models/ksg_kit_cells.sv $(MACRO_MODELS) \
+	timeout $(SIM_TIMEOUT) poppy sim $(patsubst rtl/bisha_ksg.sv,$(2),$(RTL_FILES)) $(OWN_CELL_MODELS) $(MACRO_MODELS) \
 	  tb/reset_x/reset_x_tb.sv +incdir+tb/models --top reset_x_tb --seed 1 > $(1)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(reset_x|RESULT)' $(1)/sim.log; echo "simulator exit $$status"; exit $$status
 endef
