@@ -1,4 +1,4 @@
-# bisha_ksg: synthesis, layout through placement, checks and sign-off
+# bisha_ksg: synthesis, layout to GDS and the hand-off views, checks and sign-off
 
 TOP := bisha_ksg
 THREADS ?= 8

@@ -197,7 +197,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # Pins
-# South edge in the crossbar's order, spread evenly east of the west column.
+# South edge in the crossbar's order east of the west column, each pin on the M5 track nearest its even share.
 # Ranges in the order file are written first:last, in either direction.
 set die [$block getDieArea]
 set die_right [expr {[$die xMax] / double($dbu)}]

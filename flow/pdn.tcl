@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 follow the rows, M5 and M6 are the kit's stock straps, M7 and M8
-# spread the current, and M9 carries one VDD and one VSS strap under each bump column.
+# spread the current, and M9 carries a bundle of VDD straps and one of VSS straps under each bump column.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

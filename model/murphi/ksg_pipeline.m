@@ -17,7 +17,7 @@ const
   COMMAND_BUDGET: 3;
   DRAIN_LIMIT: 40;
 
-  -- verdict stages kept from the plan (cycles 1, 3 and 4)
+  -- verdict stages kept from the specification (cycles 1, 3 and 4)
   SESSION_READ: 0;
   FIRM_READ: 1;
   VERDICT: 2;
