@@ -50,7 +50,7 @@ arcs are written without derates and its setup and hold arcs with them. The top 
 expect the top's own driver, since the model was written with no driving cell.
 
 Used that way, the model agreed with flat timing of the routed block within 1.7 ps in every port group at SS and FF on the
-layout of runs l5 and r5, and within 3.3 ps on that of run r4, where an underated model read the outputs 23 to 37 ps too early
+layout of runs l5 and r5, and within 3.3 ps on that of run r4, where an model without the derate read the outputs 23 to 37 ps too early
 on the latest edge at SS (run record *Liberty views against flat timing*). The largest difference at a single port was 5.5 ps
 of hold slack at ``tap_tms`` at SS on the l5 layout, and 9.1 ps in the model's favour at ``scan_in[2]`` on the r4 layout, so
 the top should keep about 10 ps of hold margin at the scan and TAP inputs. ``make liberty-compare`` repeats the comparison on
@@ -64,8 +64,8 @@ SS may arrive at the pin up to 715.1 ps after the ``core_clk`` edge at the pin.
 Outline and pins
 ----------------
 
-The block is a 1.6:1 rectangle whose long south edge abuts the crossbar. Its size follows the netlist, so the current figure is
-kept in :doc:`floorplan` (section "Outline") and not repeated here. Signals use M1 to M7, while M8 and M9 carry only the supply
+The block is a rectangle of 272.214 x 171.180 um (46,598 um2), whose long south edge abuts the crossbar, with its origin at the
+south-west corner. The outline was frozen with the RTL and is derived in :doc:`floorplan` (section "Outline"). Signals use M1 to M7, while M8 and M9 carry only the supply
 grid, so chip-level routing over the block must stay off those two layers.
 
 =====  =====  ==============================================================================================================
@@ -212,7 +212,7 @@ Shift-group offsets
 -------------------
 
 The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
-successive groups must be at least 300 ps apart at the group flops. The ring root hangs off group 3's line and counts with group 3.
+successive groups must be at least 300 ps apart at the group flops. The ring root is fed from group 3's line and counts with group 3.
 The figures below come from shift-mode timing of the routed layout of runs l5 and r5 with extracted parasitics and the 5%
 derates, as ``make views`` writes them into ``bisha_ksg.offsets_SS.txt`` and ``bisha_ksg.offsets_FF.txt`` with each group's
 earliest and latest edge. Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.

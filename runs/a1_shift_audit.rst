@@ -63,7 +63,7 @@ recomputes the generated clocks' latencies, and with ``scan_en`` at 1 these run 
 behind them. The copy of the session took 33 minutes for the first survey: 9 minutes for the clock pairs, 24 minutes for the 276 inputs
 at 4 to 7 s each, and 0.1 s for the 338 outputs. The second survey repeats the port searches. That is simply over the 60-minute limit.
 
-The generated clocks are what the plan asks for and what the timing of the stagger needs: group clocks created at the mux
+The generated clocks are what the specification asks for and what the timing of the stagger needs: group clocks created at the mux
 outputs would lose the delay from the ``scan_clk`` pin through the lines, and ``scan_en`` must be held at 1 in this mode so
 that the lines, not the bypass, clock the groups. No input gates or selects a clock ahead of its reference pin here, since
 ``test_mode`` and ``scan_en`` are both held by case analysis.

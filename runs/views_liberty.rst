@@ -92,7 +92,7 @@ slacks read negative here. ``kill_valid``, for example, has 543.0 ps of setup an
 Derate of the model
 -------------------
 
-A comparison with the model left underated, as a top that derates only its own cells would leave it, read the outputs 23 to
+A comparison with the model left without the derate, as a top that derates only its own cells would leave it, read the outputs 23 to
 37 ps early on the latest edge and late on the earliest at SS, and 8 to 19 ps at FF, while the inputs already agreed
 (``scripts/liberty_compare.py --no-model-derate``)::
 
@@ -103,7 +103,7 @@ A comparison with the model left underated, as a top that derates only its own c
    :header-rows: 1
 
    * - ports
-     - model underated
+     - model without the derate
      - model derated as a cell
    * - ``ord_in_ready``, ``kill_ready``, ``kill_ack_*``
      - -33.8 / +27.0
@@ -121,7 +121,7 @@ A comparison with the model left underated, as a top that derates only its own c
      - -36.3 / +23.6
      - +0.7 / -0.1
 
-The ratio is the derate: ``ord_out_valid`` is 559.7 ps late and 513.7 ps early in the underated model and 587.5 and
+The ratio is the derate: ``ord_out_valid`` is 559.7 ps late and 513.7 ps early in the model without the derate and 587.5 and
 487.9 ps flat, that is 1.05 and 0.95 times. The model's delay arcs (clock to output) are written without the 5% derates of the
 constraints, while its setup and hold arcs have them, since the inputs agree whether the model is derated or not. A cell derate
 does not touch check arcs. So the views are right as they are, provided the top derates the block instance by 5% early and late
