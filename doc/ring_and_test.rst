@@ -290,29 +290,9 @@ gave about 47 ps per ``HB4xp67`` at FF and 105 ps at SS. The rule of 300 ps appl
 needs more stages than the one before. The first clock tree showed 7, 14 and 21 stages too short, and
 10, 20 and 30 still short (318, 223 and 154 ps at FF). The lines now hold 12, 26 and 43 stages.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 30 30
-
-   * - group
-     - ``STAGES``
-     - offset to the group before, FF
-     - offset to the group before, SS
-   * - 1
-     - 12
-     - 395.1 ps
-     - 797.8 ps
-   * - 2
-     - 26
-     - 346.7 ps
-     - 699.2 ps
-   * - 3 (and the ring node)
-     - 43
-     - 367.0 ps
-     - 700.1 ps
-
-The offsets are the own check ``make own-checks`` on the routed layout of run r3, with extracted parasitics: the
-earliest edge at a flop of the group less the latest edge at a flop of the group before, derates included.
+The offsets that these lines give on the routed layout, measured by the own check ``make own-checks`` with extracted
+parasitics and the derates, are listed in :doc:`integration` (section "Shift-group offsets"). The smallest is 362.4 ps at
+FF, between groups 2 and 3, on the layout of runs l5 and r5.
 
 Scan protocol
 -------------
