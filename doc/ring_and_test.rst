@@ -1,12 +1,11 @@
 Configuration ring, counters and test
 =====================================
 
-This page covers the units around the main data path. ``ksg_ring_node`` serves the configuration ring on
-``ring_clk``. ``ksg_counters`` counts events in the core and holds the snapshot that the ring reads, and it is
-also the core side of the two ring transfers. ``ksg_mbist`` tests the fourteen macros, ``ksg_tap`` starts it and
-reads its status, and five small wrappers hold every kit cell that clocks, resets and synchronizers need. The
-last sections give the scan protocol and the simulation models. What the ports and registers show is in
-:doc:`interface`, and this page does not repeat it.
+Around the main data path sit the units that configure, count and test the block. ``ksg_ring_node`` serves the
+configuration ring on ``ring_clk``. ``ksg_counters`` counts events in the core and holds the snapshot that the ring
+reads, and it is also the core side of the two ring transfers. ``ksg_mbist`` tests the fourteen macros, ``ksg_tap``
+starts it and reads its status, and five small wrappers hold every kit cell that clocks, resets and synchronizers
+need. What the ports and registers show is in :doc:`interface`, and is not repeated here.
 
 Ring node
 ---------
