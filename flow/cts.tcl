@@ -85,7 +85,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each macro clock pin joins the nearest leaf net of its own root.
+# Each macro clock pin gets a buffer of its own beside the nearest leaf of its
+# root: the same cell as that leaf's buffer, fed from the same net, so the
+# macro is clocked with the registers around it. Hung on the leaf itself, a
+# macro's 25 fF clock pin raised that leaf's slew to 150 ps at SS, where
+# sign-off allows 60 ps at the typical corner.
 foreach {iterm root} $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -104,8 +108,35 @@ foreach {iterm root} $macro_clocks {
   if {$best eq ""} {
     error "no leaf of $root for [[$iterm getInst] getName]"
   }
-  $iterm connect [$block findNet $best]
-  puts [format "%s joins %s, %.1f um from its driver" [[$iterm getInst] getName] $best [expr {$best_distance / double($dbu)}]]
+
+  set leaf_buffer ""
+  foreach pin [[$block findNet $best] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_buffer [$pin getInst]
+    }
+  }
+  # A leaf driven straight from its root's mux feeds the buffer itself.
+  if {$leaf_buffer ne "" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set master [$leaf_buffer getMaster]
+  } else {
+    set feed [$block findNet $best]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  }
+  set macro [$iterm getInst]
+  set wrapper [string range [$macro getName] 0 [expr {[string last . [$macro getName]] - 1}]]
+  set pin_name [[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $master $wrapper.u_${pin_name}_buffer]
+  set net [odb::dbNet_create $block $wrapper.macro_$pin_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [expr {$leaf_buffer eq "" ? [list $x $y] : [$leaf_buffer getLocation]}] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s: own %s on %s, the feed of leaf %s, %.1f um away" [$macro getName] $pin_name [$master getName] [$feed getName] \
+    $best [expr {$best_distance / double($dbu)}]]
 }
 
 set_propagated_clock [all_clocks]
