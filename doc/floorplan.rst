@@ -248,8 +248,11 @@ by case analysis get theirs by name. The chains are then stitched by location: t
 10 um from west to east, up one column and down the next, and cut into four chains of equal length.
 
 The clock tree builder gets six roots: the four group muxes, the ring mux and ``tap_tck``. The clock wires are estimated on M5,
-where the trunks run. The macros' clock pins leave their root before the tree is built and are then connected to the nearest leaf of
-their group, since the builder would otherwise clock them on a tree of their own, well apart from the registers they talk to.
+where the trunks run. The macros' clock pins leave their root before the tree is built, since the builder would otherwise clock
+them on a tree of their own, well apart from the registers they talk to. Afterwards each of the 18 macro clock pins gets a copy
+of the buffer of the nearest leaf of its group, fed from that buffer's input, so the macro is clocked with the registers around
+it. A macro clock pin loads 25 fF, and hung on the leaf itself it had raised the leaf's slew to 101.7 ps at the typical corner
+(run r5), against sign-off's 60 ps.
 The delay lines and clock muxes are kept from every repair, because the shift stagger rests on their delays.
 
 The ring root's tree is built on its own and is not balanced against group 3's, although both take group 3's delay line in
