@@ -2,7 +2,8 @@ Runs
 ====
 
 One line per run that reached a stage. Slack is the worst setup slack of ``core_clk`` in ``func`` at SS, hold the worst hold
-slack at the corner named. Layout figures before the clock tree use ideal clocks. A dash is a figure that the run did not
+slack at the corner named. Layout figures before the clock tree use ideal clocks. Area is the standard-cell area without the
+macros (11,091 um2); for s2, s3 and p2 it is the reported design area less the macros. A dash is a figure that the run did not
 reach.
 
 .. list-table::
@@ -17,7 +18,7 @@ reach.
      - hold (ps)
      - overflow
      - DRC
-     - area (um2)
+     - cell area (um2)
      - note
    * - s1
      - before 2e031d9
@@ -47,7 +48,7 @@ reach.
      - \-
      - \-
      - \-
-     - 23,367
+     - 12,276
      - ``KILL_SLOTS`` 4, 96,557 cells, 15,552 registers; synthesis slack by ideal clocks and fan-out wires before any repair
    * - p2
      - d22ed19
@@ -57,7 +58,7 @@ reach.
      - -0.8 (SS)
      - \-
      - \-
-     - 25,597
+     - 14,506
      - the netlist of s2, 56% utilization after placement; see p2_placement.rst
    * - s3
      - 4c51f47
@@ -67,7 +68,7 @@ reach.
      - \-
      - \-
      - \-
-     - 23,233
+     - 12,142
      - ``KILL_SLOTS`` 2, 94,585 cells, 15,529 registers; see s3_kill_slots.rst
    * - r1
      - bc7697c
@@ -109,3 +110,87 @@ reach.
      - 1
      - 14,993
      - three M9 straps a bundle: VDD 1.73%, VSS 2.23% at the functional peak
+   * - a1
+     - e0f04b9
+     - a copy of the shift-mode audit session of r2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 33 min for each port survey, 4.5 s a search from an input against 0.6 s in func; see a1_shift_audit.rst
+   * - l5
+     - 51cd19b
+     - GDS, routing, LVS and DRC only
+     - +67.4 (flow)
+     - 0
+     - +4.3 (FF, flow)
+     - 0
+     - 0
+     - 15,139
+     - register files clear of the pin tracks, router wires off M1: 0 router faults, LVS clean; see l5_pin_access.rst
+   * - m1
+     - 8a8a324
+     - bench, coverage and mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28 of 30 mutants caught (bar 26), 20 of 20 in control; survivors 9 and 20; see the mutant table in the verification
+       page
+   * - k1
+     - 73a5eb2
+     - GDS, flow reports only, from the placement of r4
+     - +16.2 (flow)
+     - 0
+     - +6.2 (FF, flow)
+     - 0
+     - \-
+     - \-
+     - ring root buffered up to group 3's latency: 66 of 161 hold buffers left on ring paths, not taken; see
+       shift_group3_spread.rst
+   * - v1
+     - 39a7e22, 51cd19b
+     - hand-off views of the r4 and l5 layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Liberty against flat timing within 3.3 ps (r4) and 1.7 ps (l5) a port group; BIST on the routed netlist, 2,819 cycles;
+       see views_liberty.rst and bist_netlist.rst
+   * - r5
+     - 2c4d414
+     - GDS, whole sign-off (peak) from a clean checkout
+     - +78.4
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 14,979
+     - 110,854 placed cells, IR 2.12% (VSS), 54.5 mW; SIGNOFF FAIL on clock-pin slew at TT alone (101.67 ps, limit 60);
+       see r5_signoff.rst
+   * - r5
+     - 2c4d414
+     - GDS, whole sign-off (shift) from a clean checkout
+     - +78.4
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 14,979
+     - IR 0.62% (VSS), 22.8 mW, own checks 8 of 8; SIGNOFF FAIL on the same clock-pin slew; see r5_signoff.rst
+   * - l6
+     - 44ebb2b
+     - GDS, flow reports and own TT slew session
+     - +57.7 (flow)
+     - 0
+     - +6.5 (FF, flow)
+     - 0
+     - \-
+     - \-
+     - macro clock pins on buffers of their own: worst clock-pin slew 33.3 ps at TT (was 101.8); see r5_signoff.rst
