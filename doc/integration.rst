@@ -5,8 +5,10 @@ Integration notes
 session, and sends one cancel for each live order under a node once that node is killed. It is a flat ASAP7 block at 1.03125 GHz
 with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
 
-The block is not signed off yet. It is routed and merged to GDS, and the misses of its sign-off runs are listed with their figures
-in ``signoff/pending`` and summarized under `Known limitations`_.
+The block is not signed off yet. The last whole sign-off run, r5, passed every check in both power workloads except the clock-pin
+slew at the typical corner, whose fix in the clock-tree stage has been judged at route but not yet by a whole run. The open item
+stands in ``signoff/pending``, and the other limits are listed under `Known limitations`_. The figures on this page come from
+run r5 and from runs l5 and l6, whose layouts are named where they are used.
 
 Hand-off views
 --------------
@@ -162,8 +164,8 @@ Power and supply
 ----------------
 
 Power is estimated for two workloads. The functional peak runs a full sweep while an order arrives every cycle and every retire port
-is busy. The scan shift workload toggles every scan flop at half rate with the macros disabled. The block's total power has not
-been measured. The macros are charged the stated figures below, which are estimates at the core clock.
+is busy. The scan shift workload toggles every scan flop at half rate with the macros disabled. The block's total is given below
+the bump pattern. The macros are charged the stated figures below, which are estimates at the core clock.
 
 ======================  ================  =====  ===========  ============
 macro                   use               count  each, peak   each, shift
@@ -180,7 +182,9 @@ The chip's bumps lie on a 50 um grid starting 25 um in from the block's south-we
 checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 um pitch below it, VDD centred 7 um west of the bump
 centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in ``signoff/bumps.toml``, which ``make bumps``
 regenerates from the floorplan. The static drop must stay below 2.4% of the supply at 1.25 times each workload's power. The
-estimate in :doc:`floorplan` (section "Power grid") is about 1.4%, and no layout has been checked yet.
+estimate in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r5 measured the block at 54.5 mW in the functional
+peak and 22.8 mW in shift, at SS, and the static drop at 1.42% (VDD) and 2.12% (VSS) in the peak and 0.55% and 0.62% in shift.
+These figures rest on the stated macro powers.
 
 Scan
 ----
