@@ -73,10 +73,12 @@ each. The tree builder had sized the leaf for its flops (38.5 ps at SS after the
 macro clock pin on its nearest leaf. Commit 44ebb2b gives each of the 18 macro clock pins a copy of its leaf's buffer instead,
 fed from that buffer's input, so the macros keep the latency of the registers around them.
 
-That flow, run l6, was judged at route only: no clock pin over 60 ps at TT (worst 33.3 ps, at a bank's clock pin) or SS
-(48.7 ps), no router violation, func setup +57.7 ps at SS and hold +6.5 ps at FF in the flow's own report. A sign-off run
-of only ``clocks``, ``routing`` and ``lvs`` on that layout is recorded in the run table when it ends; a whole run of it has
-not been made.
+That flow, run l6, was judged without a whole sign-off run: no clock pin over 60 ps at TT (worst 33.3 ps, at a bank's clock
+pin) or SS (48.7 ps) in the project's own timing session, no router violation, func setup +57.7 ps at SS and hold +6.5 ps at
+FF in the flow's own report, 109,079 placed cells. The own checks passed 8 of 8 on it (offsets 361.8 ps at FF and 693.5 ps at
+SS, the last line edge 218.6 ps ahead of the ``scan_en`` change, ``scan_en`` 4,143 ps ahead of the next edge at SS), BIST
+passed on its routed netlist in 2,819 cycles, and sign-off's ``routing`` and ``lvs`` checks passed on it (a run of only those
+and ``clocks``, on a copy of the configuration that names its build folder).
 
 Not checked
 -----------
