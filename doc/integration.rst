@@ -6,8 +6,8 @@ session, and sends one cancel for each live order under a node once that node is
 with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
 
 The block is not signed off yet. The last whole sign-off run, r5, passed every check in both power workloads except the clock-pin
-slew at the typical corner, whose fix in the clock-tree stage has been judged at route but not yet by a whole run. The open item
-stands in ``signoff/pending``, and the other limits are listed under `Known limitations`_. The figures on this page come from
+slew at the typical corner. Its fix in the clock-tree stage passes sign-off's clocks, routing and LVS checks (run l6), but no
+whole run of that layout has been made. The other limits are listed under `Known limitations`_. The figures on this page come from
 run r5 and from runs l5 and l6, whose layouts are named where they are used.
 
 Hand-off views

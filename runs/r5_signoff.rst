@@ -77,8 +77,9 @@ That flow, run l6, was judged without a whole sign-off run: no clock pin over 60
 pin) or SS (48.7 ps) in the project's own timing session, no router violation, func setup +57.7 ps at SS and hold +6.5 ps at
 FF in the flow's own report, 109,079 placed cells. The own checks passed 8 of 8 on it (offsets 361.8 ps at FF and 693.5 ps at
 SS, the last line edge 218.6 ps ahead of the ``scan_en`` change, ``scan_en`` 4,143 ps ahead of the next edge at SS), BIST
-passed on its routed netlist in 2,819 cycles, and sign-off's ``routing`` and ``lvs`` checks passed on it (a run of only those
-and ``clocks``, on a copy of the configuration that names its build folder).
+passed on its routed netlist in 2,819 cycles, and sign-off's ``clocks``, ``routing`` and ``lvs`` checks passed on it, in a run of only those three on a copy of the
+configuration that names its build folder: worst clock-pin slew 27.2 ps at TT (0 of 15,529 pins over 60 ps), port skew 12.2 ps
+at most. A whole sign-off run of this layout has not been made.
 
 Not checked
 -----------

@@ -186,11 +186,12 @@ reach.
      - IR 0.62% (VSS), 22.8 mW, own checks 8 of 8; SIGNOFF FAIL on the same clock-pin slew; see r5_signoff.rst
    * - l6
      - 44ebb2b
-     - GDS, flow reports and own TT slew session
+     - GDS; sign-off clocks, routing and LVS only
      - +57.7 (flow)
      - 0
      - +6.5 (FF, flow)
      - 0
      - \-
      - \-
-     - macro clock pins on buffers of their own: worst clock-pin slew 33.3 ps at TT (was 101.8); see r5_signoff.rst
+     - macro clock pins on buffers of their own: clocks check passes, worst clock-pin slew 27.2 ps at TT (was 101.67); see
+       r5_signoff.rst

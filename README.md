@@ -9,8 +9,8 @@ acknowledged kill into exactly one cancel for each live order under the killed n
 
 The design is **not signed off**. The last whole sign-off run, r5 (`make signoff` on a clean checkout of commit 2c4d414),
 passes every check in both power workloads but one: clock-pin slew at the typical corner. Commit 44ebb2b fixes its cause in
-the clock-tree stage, and that layout has been judged at route and by the project's own timing session, not yet by a whole run.
-`signoff/pending` holds the open row.
+the clock-tree stage, and on that layout (run l6) sign-off's clocks, routing and LVS checks pass (27.2 ps worst slew), but no
+whole run of it has been made yet, so `signoff/pending` is empty while the block stays unsigned.
 
 ## Targets and measured results
 
@@ -24,7 +24,7 @@ recorded.
 | hold in four modes at SS and FF | 0 ps, 8 ps uncertainty | +3.7 ps worst (FF) | r5 | met |
 | input budgets (order and kill 390 ps, retire 485 ps, ring 1.6 ns) | the specification's | all ports pass, skew at port registers 18.9 ps at most (limit 48.5) | r5 | met |
 | output budgets (verdict 435 ps, cancels 485 ps, ring 1.6 ns) | the specification's | all ports pass, worst output setup slack +136 ps at SS | r5 | met |
-| clock-pin slew at the typical corner | 60 ps | 101.67 ps at 214 pins; 33.3 ps after the fix (own session, run l6) | r5, l6 | missed in r5, fix not yet signed off |
+| clock-pin slew at the typical corner | 60 ps | 101.67 ps at 214 pins (r5); 27.2 ps after the fix (sign-off's clocks check alone, l6) | r5, l6 | missed in r5, met in l6, whole run to come |
 | verdict latency | at most 7 cycles | 5 cycles | r5 bench | met |
 | kill sweep efficiency | at least 0.70 | 0.967 (7.55 kills per 1,000 cycles, `KILL_SLOTS` 2) | r5 | met |
 | static IR drop per rail, functional peak | 2.4% at measured power | VDD 1.42%, VSS 2.12% (54.5 mW) | r5 | met |
@@ -61,10 +61,10 @@ constraints for the four modes, the flow from synthesis to GDS and the hand-off 
 the Liberty views checked against flat timing and BIST on the final netlist), and in run r5: timing in every mode at both
 corners, port budgets, IR in both workloads, routing, DRC, LVS and the own checks.
 
-Open: the clock-pin slew at the typical corner (`signoff/pending`). The fix of commit 44ebb2b changes the clock-tree stage, so
-the layout of the current commit differs from that of r5 by 18 clock buffers. It was judged at route (run l6: 33.3 ps at worst
-at TT, no router fault, func setup +57.7 ps and hold +6.5 ps in the flow's report); a whole sign-off run of it, and then the
-release run (`signoff run signoff/bisha_ksg.toml --release` in both workloads), are still to be made. Two of 30 mutants
+Open: the whole sign-off run of the current layout. The fix of commit 44ebb2b for r5's clock-pin slew changes the clock-tree
+stage, so the layout of the current commit differs from that of r5 by 18 clock buffers. On it (run l6) sign-off's clocks,
+routing and LVS checks pass (27.2 ps worst slew at TT), the own checks pass 8 of 8, and the flow reports func setup +57.7 ps
+and hold +6.5 ps; a whole sign-off run of it, and then the release run (`signoff run signoff/bisha_ksg.toml --release` in both workloads), are still to be made. Two of 30 mutants
 survive (the group 1 bypass select, which only a simulation with cell delays could show, and a decode that no reachable state
 uses). The DRC deck samples 101 of the die's 504 windows. Figures that rest on the macros' typical-only timing views and on
 the stated macro powers are estimates.
