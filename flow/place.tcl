@@ -8,8 +8,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set reports $flow_dir/reports
 file mkdir $reports
 
+place_input_cells
 estimate_parasitics -placement
 repair_design
+place_input_cells
 detailed_placement
 
 # Setup repair waits for the clock tree, so the slack here is the netlist's own.

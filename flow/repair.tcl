@@ -23,6 +23,7 @@ report_scenes $reports/cts_modes.txt
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
+place_input_cells
 detailed_placement
 check_placement -verbose
 global_connect

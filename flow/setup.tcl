@@ -169,6 +169,48 @@ proc report_clock_groups {file} {
   close $stream
 }
 
+# Each input port's single load goes next to its pin, so that the wire
+# between pin and cell stays short. The block's Liberty view lumps that wire
+# into the pin's capacitance, and the top's timing of a long one differs from
+# flat timing: 6.3 ps at kill_valid in the views of run r6, whose buffer the
+# placer had put 87 um from its pin. Outputs keep their drivers where repair
+# put them, since the view's output arcs include the wire (within 0.7 ps of
+# flat timing in r6), and drivers at the pins cost the verdict outputs 27 ps
+# of setup (run l7a). The clock inputs keep the roots of their trees. The
+# stage's legalization follows.
+proc place_input_cells {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clock_ports {core_clk ring_clk scan_clk tap_tck}
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm getInst
+    }]
+    if {[llength $cells] != 1} {
+      continue
+    }
+    set inst [lindex $cells 0]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "input cells placed at their pins: $moved"
+}
+
 proc write_stage {stage} {
   write_db $::flow_dir/$stage.odb
   write_def $::flow_dir/$stage.def
