@@ -195,3 +195,36 @@ reach.
      - \-
      - macro clock pins on buffers of their own: clocks check passes, worst clock-pin slew 27.2 ps at TT (was 101.67); see
        r5_signoff.rst
+   * - r6
+     - e4d8e45
+     - GDS, whole sign-off (peak) from a clean checkout; the shift run stopped
+     - +70.1
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 14,842
+     - layout of l6; SIGNOFF PASS in the peak workload (27 passed), IR 2.11% (VSS), 54.5 mW; its views' liberty-compare
+       failed at ``kill_valid`` (6.3 ps); see r6_signoff.rst
+   * - l7a
+     - e4d8e45 and a trial change
+     - GDS, flow only
+     - +31.0 (flow)
+     - 0
+     - +9.5 (FF, flow)
+     - 0
+     - \-
+     - 14,977 (flow)
+     - input and output port cells at their pins: liberty-compare 0 faults, verdict outputs 27 ps slower; not taken; see
+       r6_signoff.rst
+   * - l7
+     - 60a8491
+     - GDS, flow only
+     - +42.2 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 0
+     - \-
+     - 14,983 (flow)
+     - input port cells at their pins: liberty-compare 0 faults, own checks 8 of 8, BIST on the routed netlist passes; see
+       r6_signoff.rst

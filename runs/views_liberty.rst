@@ -157,3 +157,17 @@ at SS and FF (ring inputs' setup slack, -1.6 ps at SS and -1.7 ps at FF). The la
 of ``tap_tms``, 5.5 ps lower in the model at SS, and that of ``ord_in_data[1]``, 4.9 ps higher at FF. The mean clock latency at
 the registers was 325.1 ps (SS) and 173.5 ps (FF) for ``core_clk``, 237.8 and 131.0 ps for ``ring_clk`` and 131.4 and 75.0 ps
 for ``tap_tck``.
+
+On the layout of run r6, and with the input cells at their pins
+---------------------------------------------------------------
+
+On the views of run r6 (commit e4d8e45) ``make liberty-compare`` failed: the inputs ``ord_in_*`` and ``kill_*`` read 6.3 ps
+less setup slack in the model than flat, at SS and at FF, at ``kill_valid``. Every other group agreed within 1.6 ps. That
+input's buffer stood 87 um along the edge from its pin, and the 16.6 fF of wire between them is a resistive net in flat timing
+but a lumped pin capacitance in the view. The cause, and the change of commit 60a8491 that puts each input's single load at its
+pin, are in the record of run r6.
+
+On the flow of that commit (run l7) the comparison passed, and every group agreed within 0.8 ps at both corners (hold slack of
+the order, retire and scan inputs at SS). The largest difference at one port was again the hold slack of ``tap_tms``, 5.7 ps
+lower in the model at SS and 2.6 ps at FF, on the pessimistic side. The mean clock latency at the registers was 344.2 ps (SS)
+and 185.3 ps (FF) for ``core_clk``, 235.6 and 128.5 ps for ``ring_clk`` and 143.5 and 78.8 ps for ``tap_tck``.
