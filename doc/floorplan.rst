@@ -34,7 +34,7 @@ under ``build/flow/``. ``make views`` runs them in order and restarts from the f
      - 16 scan chains by location, four a group, and the ``scan_en`` tree
    * - place
      - ``flow/place.tcl``
-     - design repair and legalization
+     - input cells at their pins, design repair and legalization
    * - cts
      - ``flow/cts.tcl``
      - trees of the four group roots, the ring root and ``tap_tck``, with the macro clock pins connected to their group's leaves
@@ -246,6 +246,12 @@ Global placement is timing-driven and routability-driven at a target density of 
 sign-off wants a buffer at every port that switches, and the clock inputs and the inputs that the functional constraints hold
 by case analysis get theirs by name. The chains are then stitched by location: the flops of a group are taken in columns of
 10 um from west to east, up one column and down the next, and cut into four chains of equal length.
+Before each legalization in the placement, repair and global-route stages, the single load
+of every input that is not a clock is put at its pin. The placer had left some of them far inside (87 um along the edge at
+``kill_valid`` in run r6), and the Liberty view, which can give the top only a lumped pin capacitance, then read that port
+6.3 ps from flat timing; with the loads at their pins the view agrees within 0.8 ps in every port group (run l7). The output
+drivers stay where repair puts them: the view's output arcs include the internal wire, and drivers at the pins cost the
+verdict outputs 27 ps of setup (run l7a).
 
 The clock tree builder gets six roots: the four group muxes, the ring mux and ``tap_tck``. The clock wires are estimated on M5,
 where the trunks run. The macros' clock pins leave their root before the tree is built, since the builder would otherwise clock

@@ -157,7 +157,7 @@ In shift and capture each port is timed on the root of the group that holds its 
 `Shift-group offsets`_, so the tester must strobe the ports of each group with that group's offset.
 
 The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input and that every output sees 5 fF, with derates of 5% on cells
-and nets and 10% on the macros. Every port that switches has a buffer of its own inside the block. A heavier load or a weaker
+and nets and 10% on the macros. Every port that switches has a buffer of its own inside the block, and each input's first cell stands at its pin. A heavier load or a weaker
 driver on the crossbar side takes time out of these budgets.
 
 Power and supply

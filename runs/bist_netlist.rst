@@ -47,3 +47,6 @@ runs of the bench were not run on this netlist in this record. The figures must 
 
 On the routed netlist of the flow of commit 51cd19b (the layout of runs l5 and r5), ``make bist-netlist`` passed the same way:
 BIST took 2,819 core cycles of a run of 10,720, with no error (29,775 low-threshold cells renamed, 133,258 physical cells dropped).
+
+On the routed netlist of run r6 (commit e4d8e45) and on that of run l7 (commit 60a8491, the same routed DEF as run r7),
+``make bist-netlist`` passed the same way, each in 2,819 core cycles of a run of 10,720 with no error.
