@@ -175,7 +175,7 @@ Pins
      - clocks, resets, test controls, scan ports and TAP pins, 0.48 um apart in the north centre
 
 The south pins are spread over that span and each is snapped to the 48 nm grid of the M5 tracks, so they are not at an even
-pitch. Neighbouring pins are 0.432 um apart, and 0.48 um apart at 50 places (pin order file of the layout of runs l5 and r5).
+pitch. Neighbouring pins are 0.432 um apart, and 0.48 um apart at 50 places (pin order files of the layouts of runs l5, r5 and r7).
 
 Signals use M1 to M7. M1 holds only the cells' pins, and the router's wires start on M2. M8 and M9 carry the supplies only.
 

@@ -20,11 +20,11 @@ four modes written there, not the files under ``constraints/``, which source eac
 view                       file                                                             state
 =========================  ===============================================================  ===================================
 layout                     ``bisha_ksg.gds``                                                written; routing, DRC and LVS
-                                                                                            clean (run l5)
+                                                                                            clean (run r7)
 abstract                   ``bisha_ksg.lef``                                                written
 timing model, SS and FF    ``bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``                       written, one corner a session;
-                                                                                            compared with flat timing (l5)
-netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (l5)
+                                                                                            compared with flat timing (l7)
+netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (l7)
 parasitics                 ``bisha_ksg.spef``                                               written, one file for SS and FF
 constraints                ``bisha_ksg.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,        written
                            ``.bist.sdc``
@@ -51,17 +51,18 @@ arcs are written without derates and its setup and hold arcs with them. The top 
 5% early and late like its own cells, as a global ``set_timing_derate`` does, and must not derate its check arcs. Its inputs
 expect the top's own driver, since the model was written with no driving cell.
 
-Used that way, the model agreed with flat timing of the routed block within 1.7 ps in every port group at SS and FF on the
-layout of runs l5 and r5, and within 3.3 ps on that of run r4, where an model without the derate read the outputs 23 to 37 ps too early
-on the latest edge at SS (run record *Liberty views against flat timing*). The largest difference at a single port was 5.5 ps
-of hold slack at ``tap_tms`` at SS on the l5 layout, and 9.1 ps in the model's favour at ``scan_in[2]`` on the r4 layout, so
-the top should keep about 10 ps of hold margin at the scan and TAP inputs. ``make liberty-compare`` repeats the comparison on
-the current views.
+Used that way, the model agreed with flat timing of the routed block within 0.8 ps in every port group at SS and FF on the
+layout of runs l7 and r7, whose input cells stand at their pins. On the layout of run r6, where one input buffer stood 87 um
+from its pin, the order and kill inputs read 6.3 ps apart, and on that of run r4 a model without the derate read the outputs
+23 to 37 ps too early on the latest edge at SS (run record *Liberty views against flat timing*). The largest difference at a
+single port was 5.7 ps of hold slack at ``tap_tms`` at SS on the l7 layout, the model being the pessimistic side, and 9.1 ps in
+the model's favour at ``scan_in[2]`` on the r4 layout, so the top should keep about 10 ps of hold margin at the scan and TAP
+inputs. ``make liberty-compare`` repeats the comparison on the current views.
 
 The port budgets below count from the mean clock arrival at the block's registers. To turn them into delays at the block's
-pins, add that arrival. On the layout of runs l5 and r5 it was 325.1 ps (SS) and 173.5 ps (FF) for ``core_clk``, 237.8 and
-131.0 ps for ``ring_clk``, and 131.4 and 75.0 ps for ``tap_tck``. For example, an ``ord_in_*`` input with 390 ps of budget at
-SS may arrive at the pin up to 715.1 ps after the ``core_clk`` edge at the pin.
+pins, add that arrival. On the layout of runs l7 and r7 it was 344.2 ps (SS) and 185.3 ps (FF) for ``core_clk``, 235.6 and
+128.5 ps for ``ring_clk``, and 143.5 and 78.8 ps for ``tap_tck``. For example, an ``ord_in_*`` input with 390 ps of budget at
+SS may arrive at the pin up to 734.2 ps after the ``core_clk`` edge at the pin.
 
 Outline and pins
 ----------------
@@ -208,8 +209,8 @@ reads the fail bits. The instruction codes and the status layout are in :doc:`in
 uses the functional clocking, so ``core_clk`` must run and ``rst_n`` must be high. It ends within 4,000 core cycles, and the core
 then restarts as after a core reset, so the exchange side must send its credits again here too.
 
-The bench's ``bist`` run passes on the routed netlists of runs r4 and l5 (``make bist-netlist``, run record *Memory BIST on the
-routed netlist*). The ready outputs fell at the start and rose again after the restart 2,819 core cycles later, and a stuck bit put
+The bench's ``bist`` run passes on the routed netlists of runs r4, l5, r6 and l7, the last the same layout as r7
+(``make bist-netlist``, run record *Memory BIST on the routed netlist*). The ready outputs fell at the start and rose again after the restart 2,819 core cycles later, and a stuck bit put
 into cancel queue 2 was reported in its fail bit.
 
 Shift-group offsets
@@ -217,7 +218,7 @@ Shift-group offsets
 
 The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
 successive groups must be at least 300 ps apart at the group flops. The ring root is fed from group 3's line and counts with group 3.
-The figures below come from shift-mode timing of the routed layout of runs l5 and r5 with extracted parasitics and the 5%
+The figures below come from shift-mode timing of the routed layout of run r7 with extracted parasitics and the 5%
 derates, as ``make views`` writes them into ``bisha_ksg.offsets_SS.txt`` and ``bisha_ksg.offsets_FF.txt`` with each group's
 earliest and latest edge. Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
 The own check of the same name (``make own-checks``) judges the same figures.
@@ -226,9 +227,9 @@ The own check of the same name (``make own-checks``) judges the same figures.
 group      line stages  ports                                       offset, FF       offset, SS
 =========  ===========  ==========================================  ===============  ===============
 0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  reference        reference
-1          12           chains 4 to 7                               390.5 ps         780.1 ps
-2          26           ``kill_*``, chains 8 to 11                  362.7 ps         732.1 ps
-3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    362.4 ps         688.0 ps
+1          12           chains 4 to 7                               425.4 ps         852.1 ps
+2          26           ``kill_*``, chains 8 to 11                  359.2 ps         718.5 ps
+3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    355.4 ps         682.8 ps
                         12 to 15
 =========  ===========  ==========================================  ===============  ===============
 
@@ -239,7 +240,7 @@ Known limitations
   outline is larger than planned in both directions.
 * Two of 30 drawn mutants survive the bench (the bar is 26 caught): the group 1 bypass select, which only a simulation with cell
   delays could see, and a decode that no reachable state exercises.
-* In shift, group 3's last delayed falling edge reaches its bypass 218.2 ps (SS, layout of runs l5 and r5) before the point
+* In shift, group 3's last delayed falling edge reaches its bypass 220.7 ps (SS, layout of run r7) before the point
   where the test protocol changes ``scan_en``, against a derived need of 50 ps. The ``scan_en`` tree itself is not timed in any mode, and its
   late side rests on the protocol's second dead cycle.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders

@@ -290,8 +290,8 @@ needs more stages than the one before. The first clock tree showed 7, 14 and 21 
 10, 20 and 30 still short (318, 223 and 154 ps at FF). The lines now hold 12, 26 and 43 stages.
 
 The offsets that these lines give on the routed layout, measured by the own check ``make own-checks`` with extracted
-parasitics and the derates, are listed in :doc:`integration` (section "Shift-group offsets"). The smallest is 362.4 ps at
-FF, between groups 2 and 3, on the layout of runs l5 and r5.
+parasitics and the derates, are listed in :doc:`integration` (section "Shift-group offsets"). The smallest is 355.4 ps at
+FF, between groups 2 and 3, on the layout of run r7.
 
 Scan protocol
 -------------
@@ -381,7 +381,8 @@ edge at its start, and reports what is left of the 5 ns period. It must leave at
      -
 
 Group 3's line is the tightest. The check left 230.8 ps at SS and 2,858.5 ps at FF on the layout of run r3, the
-layout of run r4 gives the same to 0.1 ps, and that of runs l5 and r5 leaves 218.2 ps at SS and 2,853.0 ps at FF.
+layout of run r4 gives the same to 0.1 ps, that of runs l5 and r5 leaves 218.2 ps at SS and 2,853.0 ps at FF, and that
+of run r7 220.7 ps at SS and 2,854.0 ps at FF.
 
 On the late side, ``scan_en`` must reach the ``SE`` pin of every scan flop before the next rising edge reaches that
 flop, 7.5 ns after the point, and the tester may use 1 ns of that time. ``scan_en`` is held by case analysis in
@@ -397,7 +398,8 @@ launches it from the falling edge of ``scan_clk``, reads the setup slack of ever
 edge, adds the 5 ns of the second dead cycle and takes off the tester's 1 ns. What is left must not be negative.
 Without the case analysis each flop's capture edge is the earlier of its two clock paths, which errs on the safe
 side. On the layout of runs l5 and r5 the worst of the 15,448 ``SE`` pins (a desk flag flop) had 98.3 ps of slack
-from the falling edge at SS, so 4,098.3 ps are left at SS and 5,414.3 ps at FF.
+from the falling edge at SS, so 4,098.3 ps are left at SS and 5,414.3 ps at FF. On that of run r7 the worst, again a desk
+flag flop, had 470.4 ps, which leaves 4,470.4 ps at SS and 5,560.6 ps at FF.
 
 Simulation models
 -----------------
