@@ -25,7 +25,7 @@ include tools/checks.mk
 -include model/model.mk
 
 .PHONY: synth scan floorplan pdn global_place stitch place cts repair grt route final gds views ci-flow equivalence equivalence-route early check-floorplan test-check-floorplan \
-	bumps power-views picture picture-route signoff-bench signoff clean-flow \
+	bumps power-views picture picture-route signoff-bench signoff release clean-flow \
 	vt-share start-utilization reset-x-rtl reset-x-netlist own-checks test-own-checks
 
 # Stages, each restartable from its own checkpoint
@@ -162,6 +162,16 @@ signoff: views power-views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D workload=shift --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The release: the same two runs under sign-off's release bars, where nothing
+# may be open and the figures must agree with the committed runs/signoff.csv,
+# then the own checks.
+release: views power-views
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D workload=shift --release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -60,9 +60,9 @@ state of each run is kept in :doc:`verification` and in the README.
      - ``scan_en`` changes only with ``scan_clk`` low for a whole period before and after: the tester skips two pulses and
        changes ``scan_en`` where the first would have fallen.
      - scan shift simulation of the routed netlist (``make own-checks``) with the delay lines' SS and FF delays: all 16 chains load
-       and unload exactly with the dead cycles in runs r1, r3 and r5, and 988 of 2,035 samples differ without them (run r1); the
-       group offset check holds the last line edge 50 ps ahead of the change (218.2 ps at SS) and times ``scan_en`` to every
-       ``SE`` pin against the next edge (4,098 ps to spare at SS on the layout of runs l5 and r5)
+       and unload exactly with the dead cycles in runs r1, r3, r5 and r7, and 988 of 2,035 samples differ without them (run r1);
+       the group offset check holds the last line edge 50 ps ahead of the change (220.7 ps at SS) and times ``scan_en`` to
+       every ``SE`` pin against the next edge (4,470 ps to spare at SS on the layout of run r7)
    * - DR-8
      - In shift, a flush decision in group 0 drives bank write enables in group 2, 600 ps later at FF, and hold repair would put about
        45 buffers on a functional path.
@@ -70,23 +70,23 @@ state of each run is kept in :doc:`verification` and in the README.
      - Macro inputs are constant in test mode; endpoints not sampled while ``scan_en`` is 1 are removed by case analysis or a reasoned
        exception; real shift paths stay timed.
      - shift-mode slack at SS and FF with the scan flops' D checks off in shift and the functional outputs false there, each with its
-       reason in the shift SDC; hold met at FF in every mode (+3.7 ps worst, shared with func) and the exception checks passed in
-       run r5; no macro enabled in test mode in the bench's ``shift_power`` run
+       reason in the shift SDC; hold met at FF in every mode (+7.9 ps worst, shared with func) and the exception checks passed in
+       run r7; no macro enabled in test mode in the bench's ``shift_power`` run
    * - DR-9
      - About 15 bumps feeding 4,800 um² each give about 4.5% static drop against 2.4%; ``macro_mw`` on top of the Liberty's clock
        energy would count the macros twice; straight M9 straps under a checkerboard of bumps short the rails.
      - high
      - Interleaved VDD and VSS M9 straps widened under the bumps, each rail fed over the bump landing area, each macro charged its
        stated power once, each rail's drop derived before the grid is drawn.
-     - sign-off ir check in both workload variants: run r5 with three 2 um straps a bundle, 2.12% (VSS, peak) and 0.62% (shift)
+     - sign-off ir check in both workload variants: run r7 with three 2 um straps a bundle, 2.16% (VSS, peak) and 0.64% (shift)
        against 2.4%, each macro charged its stated power (29.3 mW in all at the peak); the narrower designs before are in runs
        r1 to r4
    * - DR-10
      - The cell limit of 100,000 lets the size check pass three times the stated size.
      - medium
      - No change to the limit; the stated size is held by counting cells at every synthesis and choosing ``KILL_SLOTS``.
-     - synthesis counts at ``KILL_SLOTS`` 2, 4 and 8 (run s3) and the placed count (run r5: 110,854 cells), both near twice the
-       estimate, and the die-area goal of the frozen outline (46,598 um2 against 46,600 in run r5)
+     - synthesis counts at ``KILL_SLOTS`` 2, 4 and 8 (run s3) and the placed count (run r7: 109,173 cells), both near twice the
+       estimate, and the die-area goal of the frozen outline (46,598 um2 against 46,600 in run r7)
    * - SR-1
      - Order A (handle 40, port 0) is owed a cancel in a queue without credits. A fill frees 40, order B reuses it on port 1 and is
        matched. Port 0's old word then finds 40 owed and cancels it on exchange 0; B is never cancelled.

@@ -5,10 +5,10 @@ Integration notes
 session, and sends one cancel for each live order under a node once that node is killed. It is a flat ASAP7 block at 1.03125 GHz
 with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
 
-The block is not signed off yet. The last whole sign-off run, r5, passed every check in both power workloads except the clock-pin
-slew at the typical corner. Its fix in the clock-tree stage passes sign-off's clocks, routing and LVS checks (run l6), but no
-whole run of that layout has been made. The other limits are listed under `Known limitations`_. The figures on this page come from
-run r5 and from runs l5 and l6, whose layouts are named where they are used.
+The block is signed off: ``make signoff`` on a clean checkout of commit 60a8491 (run r7) gives ``SIGNOFF PASS`` in the
+functional peak and in the shift workload, and the own checks pass. The release runs (``--release``) are still to be made.
+The other limits are listed under `Known limitations`_. The figures on this page come from run r7 and from run l7, the same
+flow with the same routed DEF, netlist and views, unless another run is named.
 
 Hand-off views
 --------------
@@ -183,8 +183,8 @@ The chip's bumps lie on a 50 um grid starting 25 um in from the block's south-we
 checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 um pitch below it, VDD centred 7 um west of the bump
 centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in ``signoff/bumps.toml``, which ``make bumps``
 regenerates from the floorplan. The static drop must stay below 2.4% of the supply at 1.25 times each workload's power. The
-estimate in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r5 measured the block at 54.5 mW in the functional
-peak and 22.8 mW in shift, at SS, and the static drop at 1.42% (VDD) and 2.12% (VSS) in the peak and 0.55% and 0.62% in shift.
+estimate in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r7 measured the block at 54.4 mW in the functional
+peak and 22.7 mW in shift, at SS, and the static drop at 1.44% (VDD) and 2.16% (VSS) in the peak and 0.68% and 0.64% in shift.
 These figures rest on the stated macro powers.
 
 Scan

@@ -228,3 +228,23 @@ reach.
      - 14,983 (flow)
      - input port cells at their pins: liberty-compare 0 faults, own checks 8 of 8, BIST on the routed netlist passes; see
        r6_signoff.rst
+   * - r7
+     - 60a8491
+     - GDS, whole sign-off (peak) from a clean checkout
+     - +56.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,823
+     - layout of l7; SIGNOFF PASS (27 passed), 109,173 placed cells, IR 2.16% (VSS), 54.4 mW; see r7_signoff.rst
+   * - r7
+     - 60a8491
+     - GDS, whole sign-off (shift) from a clean checkout
+     - +56.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,823
+     - SIGNOFF PASS (27 passed), IR 0.68% (VDD), 22.7 mW, own checks 8 of 8; see r7_signoff.rst

@@ -8,21 +8,21 @@ bisha_ksg-peak,bench_shift_window_start_ns,307
 bisha_ksg-peak,bench_sweep_window_end_ns,5832.1
 bisha_ksg-peak,bench_sweep_window_start_ns,2922.1
 bisha_ksg-peak,bench_verdict_latency_cycles,5
-bisha_ksg-peak,cell_area_um2,14979.5
+bisha_ksg-peak,cell_area_um2,14823.4
 bisha_ksg-peak,core_area_um2,45644.5
 bisha_ksg-peak,die_area_um2,46597.6
 bisha_ksg-peak,die_aspect,1.59022
 bisha_ksg-peak,excepted_endpoints,1153
 bisha_ksg-peak,exceptions,29
-bisha_ksg-peak,hold_slack_ns,0.003711
+bisha_ksg-peak,hold_slack_ns,0.007949
 bisha_ksg-peak,kill_sweep_efficiency,0.966784
 bisha_ksg-peak,max_delays_ns,9.9697
 bisha_ksg-peak,period_ns,0.969697
-bisha_ksg-peak,power_mw,54.5108
-bisha_ksg-peak,setup_slack_ns,0.078376
+bisha_ksg-peak,power_mw,54.4308
+bisha_ksg-peak,setup_slack_ns,0.056086
 bisha_ksg-peak,synth_cells,96134
 bisha_ksg-peak,timed_endpoints,112159
-bisha_ksg-peak,wire_length_um,952267
+bisha_ksg-peak,wire_length_um,952445
 bisha_ksg-shift,bench_bist_cycles,2819
 bisha_ksg-shift,bench_init_cycles,258
 bisha_ksg-shift,bench_kill_slots,2
@@ -32,18 +32,18 @@ bisha_ksg-shift,bench_shift_window_start_ns,307
 bisha_ksg-shift,bench_sweep_window_end_ns,5832.1
 bisha_ksg-shift,bench_sweep_window_start_ns,2922.1
 bisha_ksg-shift,bench_verdict_latency_cycles,5
-bisha_ksg-shift,cell_area_um2,14979.5
+bisha_ksg-shift,cell_area_um2,14823.4
 bisha_ksg-shift,core_area_um2,45644.5
 bisha_ksg-shift,die_area_um2,46597.6
 bisha_ksg-shift,die_aspect,1.59022
 bisha_ksg-shift,excepted_endpoints,1153
 bisha_ksg-shift,exceptions,29
-bisha_ksg-shift,hold_slack_ns,0.003711
+bisha_ksg-shift,hold_slack_ns,0.007949
 bisha_ksg-shift,kill_sweep_efficiency,0.966784
 bisha_ksg-shift,max_delays_ns,9.9697
 bisha_ksg-shift,period_ns,0.969697
-bisha_ksg-shift,power_mw,22.7672
-bisha_ksg-shift,setup_slack_ns,0.078376
+bisha_ksg-shift,power_mw,22.6944
+bisha_ksg-shift,setup_slack_ns,0.056086
 bisha_ksg-shift,synth_cells,96134
 bisha_ksg-shift,timed_endpoints,112159
-bisha_ksg-shift,wire_length_um,952267
+bisha_ksg-shift,wire_length_um,952445
