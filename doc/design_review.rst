@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, working concrete cases through it. Each row below is a fault
+The plan (:doc:`specification` with its floorplan and clocking) was reviewed against the requirements before design work began, working concrete cases through it. Each row below is a fault
 shown with such a case, and the plan was changed to remove it. A second reading of the plan gave the rows marked SR, and writing the
 specification gave the rows marked S. The last column names the testbench run or flow run that covers the row; the
 state of each run is kept in :doc:`verification` and in the README.
@@ -73,12 +73,12 @@ state of each run is kept in :doc:`verification` and in the README.
        reason in the shift SDC; hold met at FF in every mode (+7.9 ps worst, shared with func) and the exception checks passed in
        run r7; no macro enabled in test mode in the bench's ``shift_power`` run
    * - DR-9
-     - About 15 bumps feeding 4,800 um² each give about 4.5% static drop against 2.4%; ``macro_mw`` on top of the Liberty's clock
+     - About 15 bumps feeding 4,800 um2 each give about 4.5% static drop against 2.4%; ``macro_mw`` on top of the Liberty's clock
        energy would count the macros twice; straight M9 straps under a checkerboard of bumps short the rails.
      - high
      - Interleaved VDD and VSS M9 straps widened under the bumps, each rail fed over the bump landing area, each macro charged its
        stated power once, each rail's drop derived before the grid is drawn.
-     - sign-off ir check in both workload variants: run r7 with three 2 um straps a bundle, 2.16% (VSS, peak) and 0.64% (shift)
+     - sign-off ir check in both workload variants: run r7 with three 2 um straps a bundle, 2.16% (VSS, peak) and 0.68% (VDD, shift)
        against 2.4%, each macro charged its stated power (29.3 mW in all at the peak); the narrower designs before are in runs
        r1 to r4
    * - DR-10

@@ -37,7 +37,7 @@ under ``build/flow/``. ``make views`` runs them in order and restarts from the f
      - input cells at their pins, design repair and legalization
    * - cts
      - ``flow/cts.tcl``
-     - trees of the four group roots, the ring root and ``tap_tck``, with the macro clock pins connected to their group's leaves
+     - trees of the four group roots, the ring root and ``tap_tck``, and a buffer beside the nearest leaf for each macro clock pin
    * - repair
      - ``flow/repair.tcl``
      - setup and hold repair of all four modes at SS and FF, with propagated clocks
@@ -96,7 +96,7 @@ The cells of the RTL take about twice the estimated area, so the core is larger 
 At the RTL freeze the outline was fixed at 626 rows and 5,001 sites, which is the result of the sizing above for the frozen
 netlist (169.02 um and 270.05 um of core). ``flow/floorplan.tcl`` states these two numbers and only prints what the current
 netlist alone would give, so a later synthesis or repair change can't move the die. The die is 272.21 x 171.18 um, that is
-46,598 um2 at an aspect of 1.590, against the specification's outline goals of at most 46,600 um2 and 1.58 to 1.62. The
+46,598 um2 at an aspect of 1.590, against the outline goals of at most 46,600 um2 and 1.58 to 1.62 in the sign-off limits. The
 starting-utilization own check (``make start-utilization``) holds the frozen netlist in this outline to 54%.
 
 Macros
@@ -236,8 +236,8 @@ nearest bump of the same rail is 71 um away, so a bump feeds about 5,000 um2. At
 that power, a rail carries up to 180 mA at 0.63 V and a bump about 23 mA. M8 and M9 are about 0.4 ohm a square. The straps
 cover a fifth of the width in M9 and a third of the height in M8 for each rail, which makes a sheet of about 1.5 ohm a square
 for the current leaving a 16 um landing area. The drop to the edge of a bump's region, about 40 um out, is then
-``I / (2 pi) * 1.5 * ln(40 / 8)``, near 9 mV or 1.4% of the supply, against the 2.4% that the specification allows at the
-measured power. Sign-off's ``ir`` check in both workloads replaces this estimate.
+``I / (2 pi) * 1.5 * ln(40 / 8)``, near 9 mV or 1.4% of the supply at 1.25 times the power, against the 3% that the specification
+allows there (2.4% at the measured power). Sign-off's ``ir`` check in both workloads replaces this estimate.
 
 Placement, clock trees and routing
 ----------------------------------
@@ -249,7 +249,7 @@ by case analysis get theirs by name. The chains are then stitched by location: t
 Before each legalization in the placement, repair and global-route stages, the single load
 of every input that is not a clock is put at its pin. The placer had left some of them far inside (87 um along the edge at
 ``kill_valid`` in run r6), and the Liberty view, which can give the top only a lumped pin capacitance, then read that port
-6.3 ps from flat timing; with the loads at their pins the view agrees within 0.8 ps in every port group (run l7). The output
+6.3 ps from flat timing. With the loads at their pins the view agrees within 0.8 ps in every port group (run l7). The output
 drivers stay where repair puts them: the view's output arcs include the internal wire, and drivers at the pins cost the
 verdict outputs 27 ps of setup (run l7a).
 
@@ -257,7 +257,7 @@ The clock tree builder gets six roots: the four group muxes, the ring mux and ``
 where the trunks run. The macros' clock pins leave their root before the tree is built, since the builder would otherwise clock
 them on a tree of their own, well apart from the registers they talk to. Afterwards each of the 18 macro clock pins gets a copy
 of the buffer of the nearest leaf of its group, fed from that buffer's input, so the macro is clocked with the registers around
-it. A macro clock pin loads 25 fF, and hung on the leaf itself it had raised the leaf's slew to 101.7 ps at the typical corner
+it. A macro clock pin loads 25 fF, and connected to the leaf itself it had raised the leaf's slew to 101.7 ps at the typical corner
 (run r5), against sign-off's 60 ps.
 The delay lines and clock muxes are kept from every repair, because the shift stagger rests on their delays.
 

@@ -14,7 +14,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/flow/views/``. The constraints to hand over are the flat SDC files of the
-four modes written there, not the files under ``constraints/``, which source each other and a helper of the sign-off command.
+four modes written there, not the files under ``constraints/``, which source each other and a Tcl file installed with the
+sign-off command.
 
 =========================  ===============================================================  ===================================
 view                       file                                                             state
@@ -82,7 +83,8 @@ north  M5     the four clocks, the three resets, ``test_mode``, ``scan_en``, ``s
 =====  =====  ==============================================================================================================
 
 The crossbar pins are spread evenly and each is put on the nearest M5 track (48 nm pitch), so neighbours are 0.432 um apart
-and 0.48 um at 50 places (layouts of runs r4 and l5). On the south edge every bus runs from bit 0 in the west upwards, in these groups:
+and 0.48 um at 50 places (layouts of runs r4, l5 and r7). On the south edge every bus runs from bit 0 in the west upwards,
+in these groups:
 
 ==============================================================================================  =====  ====================
 pins, west to east                                                                              count  lies below
@@ -182,8 +184,8 @@ The 14 macros come to 29.3 mW in the peak workload and 1.8 mW, their leakage alo
 The chip's bumps lie on a 50 um grid starting 25 um in from the block's south-west die corner, VDD and VSS alternating in a
 checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 um pitch below it, VDD centred 7 um west of the bump
 centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in ``signoff/bumps.toml``, which ``make bumps``
-regenerates from the floorplan. The static drop must stay below 2.4% of the supply at 1.25 times each workload's power. The
-estimate in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r7 measured the block at 54.4 mW in the functional
+regenerates from the floorplan. The specification allows a static drop of 3% of the supply at 1.25 times each workload's
+power, which is 2.4% at the measured power, the figure that sign-off checks. The estimate in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r7 measured the block at 54.4 mW in the functional
 peak and 22.7 mW in shift, at SS, and the static drop at 1.44% (VDD) and 2.16% (VSS) in the peak and 0.68% and 0.64% in shift.
 These figures rest on the stated macro powers.
 
@@ -197,7 +199,7 @@ The TAP flops are not scanned. The chains are stitched by location after the fir
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 5 ns. The tester skips two pulses around every ``scan_en``
 change and changes ``scan_en`` where the first skipped pulse would have fallen, so ``scan_clk`` is low for a whole period before
 and after the change. A delayed shift edge still in a line would otherwise clock a group once too often, and ``scan_en``, whose
-buffer tree no mode times, needs up to 2.41 ns at SS to reach every scan flop. The full protocol and its margins are in
+buffer tree sign-off does not time, needed up to 2.41 ns at SS to reach every scan flop on the layout of run r4. The full protocol and its margins are in
 :doc:`ring_and_test`, section "Scan protocol".
 
 Memory BIST
@@ -236,13 +238,14 @@ group      line stages  ports                                       offset, FF  
 Known limitations
 -----------------
 
-* Synthesis gave about twice the planned 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
-  outline is larger than planned in both directions.
+* Synthesis gave about twice the estimated 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
+  outline is larger than first estimated in both directions.
 * Two of 30 drawn mutants survive the bench (the bar is 26 caught): the group 1 bypass select, which only a simulation with cell
   delays could see, and a decode that no reachable state exercises.
 * In shift, group 3's last delayed falling edge reaches its bypass 220.7 ps (SS, layout of run r7) before the point
-  where the test protocol changes ``scan_en``, against a derived need of 50 ps. The ``scan_en`` tree itself is not timed in any mode, and its
-  late side rests on the protocol's second dead cycle.
+  where the test protocol changes ``scan_en``, against a derived need of 50 ps. Sign-off holds ``scan_en`` by case analysis in every mode, so its tree is timed only by
+  the own check of the group offsets. On the layout of run r7 that check left 4,470.4 ps at SS, a margin that rests on the
+  protocol's second dead cycle.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.
 * When a pass ends with several waiting releases, ``kill_ready`` stays low while they complete, up to six cycles each.

@@ -297,8 +297,8 @@ Scan protocol
 -------------
 
 In ``shift`` and ``capture``, ``test_mode`` is 1 and each group root takes ``scan_clk`` through its delay line.
-Shift edges reach the groups about 350 to 400 ps apart at FF and 680 to 800 ps apart at SS. Capture edges go
-through the bypass and are aligned.
+On the layout of run r7, shift edges reach successive groups 355 to 425 ps apart at FF and 683 to 852 ps apart at SS.
+Capture edges go through the bypass and are aligned.
 
 ``scan_en`` selects the bypass, so it must change only while every input of every bypass mux is low and no
 delayed edge is still on its way, and it must reach every scan flop before the next edge. The tester therefore
@@ -425,5 +425,5 @@ Known limits
 * Counter wrap at 2\ :sup:`32` has not been simulated.
 * The TAP synchronizes the status bit by bit. While a run is busy a capture may mix bits of two cycles. Once
   done is set the bits are stable.
-* The delay-line sizes above are estimates, as is every figure on this page that comes from a run of a unit
-  alone.
+* The per-stage delays of the lines above are estimates from a run of the line alone, as is every figure on this
+  page that comes from a run of a unit alone.

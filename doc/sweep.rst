@@ -270,7 +270,9 @@ left out. ``chk_busy`` can't be split without changing its timing at the interfa
 three units with the slow-corner library and the synthesis tool's layout estimate, the fetch into the cancel
 ports and the ``chk_busy`` path had the least slack, about zero. In the placement of run p2 (``KILL_SLOTS`` 4,
 ideal clocks, SS) the closest endpoints were the live table's look-ahead registers at +43.7 ps, with a cancel
-port's count register next at +46.1 ps. The routed layout of run r2 met setup in every mode, +34.5 ps at worst.
+port's count register next at +46.1 ps. The routed layout of run r2 met setup in every mode, +34.5 ps at worst. In
+run r7 the block's worst setup path is the ``chk_busy`` path (``u_verdict.s2_data[10]`` to ``u_live_table.chk_busy``),
+at +56.1 ps.
 
 Known weaknesses
 ----------------

@@ -377,6 +377,7 @@ Weaknesses
 * The symbol flag select behind the macro read data is the longest path of the verdict pipeline. The session multiplexer
   of the flags lies on a path from a verdict register through ``ksg_flags`` and back, and the decode of the queue head
   feeds ``kill_ready``. All three were expected to be tight before the first layout. The routed layout of run r2 met
-  setup in every mode, +34.5 ps at worst.
+  setup in every mode, +34.5 ps at worst. In run r7 the block's worst setup path, at +56.1 ps, runs from the verdict
+  pipeline to the live table's ``chk_busy``, so these three have more slack.
 * The assertions cover single-cycle conditions only. The invariant itself, the release timing and the sweep record order
   rest on simulation.

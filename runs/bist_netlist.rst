@@ -43,7 +43,8 @@ and the target failed::
    BENCH FAIL: cycle 8157: bist: status 08006, expected done and passing
 
 Only the ``bist`` run was simulated here, from one seed and without timing. The fault cases of ``bist_fault`` and the other
-runs of the bench were not run on this netlist in this record. The figures must be repeated on the final layout's netlist.
+runs of the bench were not run on this netlist in this record. The run was repeated on the netlists of runs l5, r6 and l7
+below, the last the same as that of run r7.
 
 On the routed netlist of the flow of commit 51cd19b (the layout of runs l5 and r5), ``make bist-netlist`` passed the same way:
 BIST took 2,819 core cycles of a run of 10,720, with no error (29,775 low-threshold cells renamed, 133,258 physical cells dropped).

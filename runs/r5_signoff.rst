@@ -79,7 +79,8 @@ FF in the flow's own report, 109,079 placed cells. The own checks passed 8 of 8 
 SS, the last line edge 218.6 ps ahead of the ``scan_en`` change, ``scan_en`` 4,143 ps ahead of the next edge at SS), BIST
 passed on its routed netlist in 2,819 cycles, and sign-off's ``clocks``, ``routing`` and ``lvs`` checks passed on it, in a run of only those three on a copy of the
 configuration that names its build folder: worst clock-pin slew 27.2 ps at TT (0 of 15,529 pins over 60 ps), port skew 12.2 ps
-at most. A whole sign-off run of this layout has not been made.
+at most. The whole sign-off run of this layout followed as run r6 (functional peak only), which read 10.9 ps of port skew
+on the same DEF. The cause of that difference was not traced.
 
 Not checked
 -----------

@@ -1,5 +1,5 @@
 Run r6: the first SIGNOFF PASS, and the input pins of the timing views
-=====================================================================
+======================================================================
 
 Run r6 is ``make signoff`` on a fresh clone of commit e4d8e45 with an empty ``build/``, the layout of run l6, whose macro clock
 pins have buffers of their own. The flow took 11 minutes and its routed DEF is the same file as that of run l6 (same checksum).

@@ -3,8 +3,10 @@ Runs
 
 One line per run that reached a stage. Slack is the worst setup slack of ``core_clk`` in ``func`` at SS, hold the worst hold
 slack at the corner named. Layout figures before the clock tree use ideal clocks. Area is the standard-cell area without the
-macros (11,091 um2); for s2, s3 and p2 it is the reported design area less the macros. A dash is a figure that the run did not
-reach.
+macros (11,091 um2). For s2, s3 and p2 it is the reported design area less the macros. A dash is a figure that the run did not
+reach. A figure marked (flow) comes from the flow's own final reports, which time the flow's extraction, and its cell area
+includes the 5,495 tap cells (160 um2). Sign-off extracts and times the layout itself and counts no tap cell, so on one routed
+DEF the two differ, as l5 and r5 or l7 and r7 show. The timing difference was not traced to its cause.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +121,8 @@ reach.
      - \-
      - \-
      - \-
-     - 33 min for each port survey, 4.5 s a search from an input against 0.6 s in func; see a1_shift_audit.rst
+     - 68.9 min in all (33 min for the first port survey), 4.5 s a search from an input against 0.6 s in func; see
+       a1_shift_audit.rst
    * - l5
      - 51cd19b
      - GDS, routing, LVS and DRC only
@@ -131,7 +134,7 @@ reach.
      - 15,139
      - register files clear of the pin tracks, router wires off M1: 0 router faults, LVS clean; see l5_pin_access.rst
    * - m1
-     - 8a8a324
+     - 2b1cd94 (recorded in 8a8a324)
      - bench, coverage and mutants only
      - \-
      - \-

@@ -91,13 +91,13 @@ One of the chain hops on the routed layout, in shift at FF, with its five hold b
   -289.6   clock reconvergence pessimism
     46.0   slack (MET)
 
-Fix
----
+Change tried
+------------
 
-The cts stage now measures the mean latency of group 3's tree and of the ring's tree once the trees are built, and puts
-``BUFx4_ASAP7_75t_R`` cells behind the ring mux one at a time until the ring is within half a buffer of group 3. On the
+Commit 73a5eb2 made the cts stage measure the mean latency of group 3's tree and of the ring's tree once the trees are
+built, and put ``BUFx4_ASAP7_75t_R`` cells behind the ring mux one at a time until the ring is within half a buffer of group 3. On the
 placement of run r4 that took two buffers and left the ring 14.1 ps short by the placement estimate at SS. The buffers
-carry the mux's name, so the rule that keeps the delay lines and muxes from repair keeps them too. ``ring_clk`` gets the
+carried the mux's name, so the rule that keeps the delay lines and muxes from repair kept them too. ``ring_clk`` got the
 same delay in functional mode, where its ports count from the tree's mean arrival and its crossings ignore clock
 latency.
 
@@ -176,5 +176,4 @@ group 1's. The counts on ring paths come from the netlist's structure, so a buff
 false in every mode would still be counted.
 
 Decision: the change is not in the flow. It saves about 95 hold buffers (under 8 um2, 0.05% of the cell area) and makes
-no check pass that failed, while taking it would have meant another whole sign-off run after run r5, which runs the flow
-of commit 2c4d414 without it. The ``flow/cts.tcl`` of commit 73a5eb2 holds the change for a later layout.
+no check pass that failed. The ``flow/cts.tcl`` of commit 73a5eb2 holds it.

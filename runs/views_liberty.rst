@@ -146,7 +146,8 @@ Not checked
 
 Only the functional mode was compared, since the views are written from ``constraints/func.sdc`` alone. The flat sessions left
 four full-adder outputs (``CON``) without parasitics, none of which has a load. One SPEF served both corners (see the integration
-notes). The figures are of the run r4 layout and must be repeated on the final layout.
+notes). The figures above are of the run r4 layout. The comparison was repeated on the layouts of runs l5, r6 and l7
+below, the last the same as that of run r7.
 
 On the layout of runs l5 and r5
 -------------------------------
