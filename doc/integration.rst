@@ -5,10 +5,11 @@ Integration notes
 session, and sends one cancel for each live order under a node once that node is killed. It is a flat ASAP7 block at 1.03125 GHz
 with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
 
-The block is signed off: ``make signoff`` on a clean checkout of commit 60a8491 (run r7) gives ``SIGNOFF PASS`` in the
-functional peak and in the shift workload, and the own checks pass. The release runs (``--release``) are still to be made.
-The other limits are listed under `Known limitations`_. The figures on this page come from run r7 and from run l7, the same
-flow with the same routed DEF, netlist and views, unless another run is named.
+This page describes Release 1.0, commit 4fd3855. ``make release`` on a clean checkout of it (run r8) gives ``SIGNOFF PASS``
+under sign-off's release bars in the functional peak and in the shift workload, and the own checks pass. ``make signoff`` on
+commit 60a8491 (run r7), which has the same design inputs, passed the same way. The limits are listed under
+`Known limitations`_. The figures on this page come from run r7, and from runs l7 and r8, the same flow with the same routed
+DEF, netlist and views, unless another run is named.
 
 Hand-off views
 --------------

@@ -51,3 +51,6 @@ BIST took 2,819 core cycles of a run of 10,720, with no error (29,775 low-thresh
 
 On the routed netlist of run r6 (commit e4d8e45) and on that of run l7 (commit 60a8491, the same routed DEF as run r7),
 ``make bist-netlist`` passed the same way, each in 2,819 core cycles of a run of 10,720 with no error.
+
+On the routed netlist of run r8 (the release runs on commit 4fd3855, the same file as that of runs l7 and r7),
+``make bist-netlist`` passed the same way, in 2,819 core cycles of a run of 10,720 with no error.

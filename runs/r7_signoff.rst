@@ -3,7 +3,7 @@ Run r7: SIGNOFF PASS in both workloads from a clean checkout
 
 Run r7 is ``make signoff`` on a fresh clone of commit 60a8491 with an empty ``build/``: every stage from synthesis to the
 hand-off views, then ``signoff run signoff/bisha_ksg.toml --record`` in the functional peak and in the shift workload, one after
-the other, then ``make own-checks``. It started at 07:04 and ended at 10:26 UTC; the flow and views took 14 minutes and each
+the other, then ``make own-checks``. It started at 07:04 and ended at 10:26 UTC. The flow and views took 14 minutes and each
 sign-off run about 90 minutes. The routed DEF, the netlist and both Liberty views are the same files as those of run l7 (same
 checksums), since the flow runs at a fixed eight threads. ``runs/signoff.csv`` holds the figures that the two runs recorded.
 
@@ -75,15 +75,37 @@ and every chain shifting exactly at SS and FF with the dead cycles.
 Against run r6
 --------------
 
-The layout differs from r6's only by the input cells at their pins (commit 60a8491). Setup at SS fell from +70.1 to +56.1 ps
-and its worst path moved into the verdict pipeline; hold at FF went from +8.5 to +7.9 ps; output setup from +130.9 to +96.2 ps,
-now at ``ord_out_data[8]``, whose flop stands far from its pin; port skew at the port registers from 10.9 to 25.6 ps of the
-48.5 allowed. IR drop rose by 0.05 points on VSS. ``make liberty-compare`` passes on these views, every port group within
-0.8 ps (run record *Liberty views against flat timing*), where r6's failed by 6.3 ps.
+The layout differs from r6's only by the input cells at their pins (commit 60a8491).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r6
+     - r7
+   * - setup at SS, worst
+     - +70.1 ps
+     - +56.1 ps (verdict pipeline to ``chk_busy``)
+   * - hold at FF, worst
+     - +8.5 ps
+     - +7.9 ps
+   * - output setup at SS
+     - +130.9 ps
+     - +96.2 ps (``ord_out_data[8]``, whose flop stands far from its pin)
+   * - port skew at the port registers (limit 48.5 ps)
+     - 10.9 ps
+     - 25.6 ps
+   * - IR drop on VSS, peak
+     - 2.11%
+     - 2.16%
+   * - ``make liberty-compare`` on the views
+     - fails, 6.3 ps at ``kill_valid``
+     - passes, every port group within 0.8 ps
 
 Not checked
 -----------
 
 The deck checked 101 of the 504 windows of the die. The figures rest on the macros' typical-only timing views with a 10% derate
 and on the stated macro powers, so they are estimates where the macros enter. The release runs
-(``signoff run signoff/bisha_ksg.toml --release`` in both workloads) were not made in this run.
+(``signoff run signoff/bisha_ksg.toml --release`` in both workloads) were not made in this run. They followed as run r8.

@@ -251,3 +251,25 @@ DEF the two differ, as l5 and r5 or l7 and r7 show. The timing difference was no
      - 0
      - 14,823
      - SIGNOFF PASS (27 passed), IR 0.68% (VDD), 22.7 mW, own checks 8 of 8; see r7_signoff.rst
+   * - r8
+     - 4fd3855
+     - GDS, release runs (peak) from a clean checkout
+     - +56.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,823
+     - Release 1.0: ``make release``, SIGNOFF PASS under the release bars (29 passed, lock and record included), the same
+       routed DEF as r7; see r8_release.rst
+   * - r8
+     - 4fd3855
+     - GDS, release runs (shift) from a clean checkout
+     - +56.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,823
+     - SIGNOFF PASS (29 passed), IR 0.68% (VDD), 22.7 mW, own checks 8 of 8, BIST on the routed netlist passes; see
+       r8_release.rst

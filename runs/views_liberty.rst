@@ -172,3 +172,7 @@ On the flow of that commit (run l7) the comparison passed, and every group agree
 the order, retire and scan inputs at SS). The largest difference at one port was again the hold slack of ``tap_tms``, 5.7 ps
 lower in the model at SS and 2.6 ps at FF, on the pessimistic side. The mean clock latency at the registers was 344.2 ps (SS)
 and 185.3 ps (FF) for ``core_clk``, 235.6 and 128.5 ps for ``ring_clk`` and 143.5 and 78.8 ps for ``tap_tck``.
+
+On the views of run r8 (the release runs on commit 4fd3855, the same files as those of runs l7 and r7), ``make
+liberty-compare`` gave the same table: 0 faults, every port group within 0.8 ps at SS and FF, and ``tap_tms`` 5.7 ps
+pessimistic in hold at SS.

@@ -7,16 +7,19 @@ acknowledged kill into exactly one cancel for each live order under the killed n
 
 ![routed layout](runs/bisha_ksg_route.png)
 
-The block is **signed off**: `make signoff` on a clean checkout of commit 60a8491 (run r7) gives `SIGNOFF PASS` in the
-functional peak and in the shift workload, and the own checks pass 8 of 8. The release runs (`signoff run
-signoff/bisha_ksg.toml --release` in both workloads), which make Release 1.0, have not been made yet.
+The routed layout of runs r7 and r8 (the same routed DEF).
+
+The block is **signed off and released**. Release 1.0 is commit 4fd3855: `make release` on a clean checkout of it (run r8)
+gives `SIGNOFF PASS` under sign-off's release bars in the functional peak and in the shift workload, and the own checks pass
+8 of 8. `make signoff` on a clean checkout of commit 60a8491 (run r7), whose design inputs 4fd3855 leaves unchanged, gives
+`SIGNOFF PASS` in both workloads too.
 
 ## Targets and measured results
 
 Figures are from run r7 (`make signoff` on a clean checkout of commit 60a8491) in the functional peak and shift workloads,
-and from its own checks, unless the run column names another. Run l7 is the same flow with the same routed DEF, netlist and
-Liberty views (same checksums). runs/ has the table of runs and a record of each; `runs/signoff.csv` holds the figures that r7
-recorded.
+and from its own checks, unless the run column names another. Runs l7 (the flow alone) and r8 (the release runs on commit
+4fd3855) have the same routed DEF, netlist and Liberty views (same checksums), and r8 measured the same figures. runs/ has the
+table of runs and a record of each, and `runs/signoff.csv` holds the figures that r7 recorded.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -36,24 +39,41 @@ recorded.
 | scan shift through every chain, dead cycles (DR-7) | no bit lost | 16 of 16 chains at SS and FF | r7, own check | met |
 | no unknown control output after reset | 0 | 0 of 5,566 values, RTL and final netlist | r7, own check | met |
 | bench on the synthesized and final netlists, BIST included | passes | 12 of 12 runs | r7 | met |
-| BIST on the final netlist | passes | 2,819 core cycles, pass | l7 (same netlist as r7) | met |
-| Liberty views against flat timing | a few ps a port group | within 0.8 ps in every port group at SS and FF | l7 (same views as r7) | met |
+| BIST on the final netlist | passes | 2,819 core cycles, pass | r8 (same netlist as r7) | met |
+| Liberty views against flat timing | a few ps a port group | within 0.8 ps in every port group at SS and FF | r8 (same views as r7) | met |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | r7 | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | r7 | met |
 | routing, DRC, LVS | clean | 0 router faults, 0 DRC markers in 101 sampled windows, LVS clean | r7 | met |
-| cell count | planned 50,000 | 95,894 logic cells, 109,173 placed | r7 | about twice the estimate |
+| cell count | estimated 50,000 | 96,134 synthesized, 109,173 placed | r7 | about twice the estimate |
 
 ## RTL freeze
 
-The RTL is frozen as of commit 7a71aa2, the last that changed it. At 1.6:1 and 54% starting utilization the core is 270.05 x 169.02 um and the die
-272.21 x 171.18 um (doc/floorplan.rst, section Outline). Synthesis gives 96,134 cells (95,894 logic cells, 15,529
-registers), and the routed layout of run r7 has 109,173 placed cells. Later RTL changes need a reason from a report, a review or a failing
-test.
+The RTL is frozen as of commit 7a71aa2, the last that changed it, and the outline was fixed with it (doc/floorplan.rst,
+section Outline). Synthesis of the frozen RTL gives 96,134 cells, 15,529 of them registers, and the routed layout of run r7
+has 109,173 placed cells. Later RTL changes need a reason from a report, a review or a failing test.
 
-The design is about twice its planned 50,000 instances. `KILL_SLOTS` is 2, the allowed value that comes nearest the plan:
-synthesis gave 94,585, 96,557 and 97,030 cells at 2, 4 and 8 (runs/s3_kill_slots.rst). The states and exchange ports of the
+The design is about twice its estimated 50,000 instances. `KILL_SLOTS` is 2, the allowed value that comes nearest the
+estimate. In run s3, on the RTL of commit d22ed19, synthesis gave 94,585, 96,557 and 97,030 cells at 2, 4 and 8
+(runs/s3_kill_slots.rst). The states and exchange ports of the
 2,048 handles, with the accept port, four retire ports, the sweep match and four emitters updating them in one cycle, cost
 about 70,000 cells in the live-order table alone, and no allowed value of the parameter moves that.
+
+## Release 1.0
+
+Release 1.0 is commit 4fd3855. A clean checkout of it with an empty `build/` ran `make release` (run r8): the
+flow to the hand-off views, then `signoff run signoff/bisha_ksg.toml --release` in the functional peak and in the shift
+workload, then `make own-checks`.
+
+| step | result |
+|---|---|
+| flow and hand-off views | built in 10 minutes, the same routed DEF, netlist and Liberty views as run r7; pin order passes |
+| sign-off, functional peak, release bars | `SIGNOFF PASS`, 29 passed, `lock` and `record` included |
+| sign-off, shift, release bars | `SIGNOFF PASS`, 29 passed, `lock` and `record` included |
+| own checks | 8 of 8 pass |
+| BIST on the routed netlist (`make bist-netlist`) | passes, 2,819 core cycles |
+
+The record is runs/r8_release.rst. The hand-off views are built by `make views` into `build/flow/views/`, and
+doc/integration.rst describes them for chip integration. Commits after 4fd3855 change only documents and run records.
 
 ## What is closed and what is open
 
@@ -61,15 +81,13 @@ Closed: the specification, the Murphi models, the full RTL (frozen), the self-ch
 constraints for the four modes, the flow from synthesis to GDS, the hand-off views with their checks (the pin order, the group
 offsets, the Liberty views against flat timing and BIST on the final netlist), and, in run r7, the whole sign-off in both
 power workloads: timing in every mode at SS, TT and FF, port budgets, clocks, IR, routing, DRC, LVS and the own checks.
-`signoff/pending` is empty.
+`signoff/pending` is empty, and the release runs pass (run r8).
 
-Open: the release runs, `signoff run signoff/bisha_ksg.toml --release` in both workloads (`make release`), which are the
-last step to Release 1.0. They take about 90 minutes each and did not fit after r7. The design inputs have not changed since commit
-60a8491; later commits add run records, `runs/signoff.csv` and documents.
+Open: no sign-off item. Commits after 4fd3855 change only documents and run records.
 
 Known weaknesses: two of 30 mutants survive (the group 1 bypass select, which only a simulation with cell delays could show,
 and a decode that no reachable state uses). Hold at FF has 7.9 ps of margin. The Liberty views read the hold slack of
-`tap_tms` 5.7 ps lower than flat timing at SS (the pessimistic side; its port group agrees within 0.2 ps). The DRC deck
+`tap_tms` 5.7 ps lower than flat timing at SS (the pessimistic side, while its port group agrees within 0.2 ps). The DRC deck
 samples 101 of the die's 504 windows. Figures that rest on the macros' typical-only timing views and on the stated macro
 powers are estimates.
 
