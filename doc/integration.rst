@@ -70,8 +70,8 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 272.214 x 171.180 um (46,598 um2), whose long south edge abuts the crossbar, with its origin at the
-south-west corner. The outline was frozen with the RTL and is derived in :doc:`floorplan` (section "Outline"). Signals use M1 to M7, while M8 and M9 carry only the supply
-grid, so chip-level routing over the block must stay off those two layers.
+south-west corner. The outline was frozen with the RTL and is derived in :doc:`floorplan` (section "Outline"). Signals use M1 to
+M7, while M8 and M9 carry only the supply grid, so chip-level routing over the block must stay off those two layers.
 
 =====  =====  ==============================================================================================================
 edge   layer  pins
@@ -117,9 +117,9 @@ toggle handshake behind two-flop synchronizers, bounded by one core period in th
 
 Inside the block the core logic is split into four shift groups with a clock root each. Each group holds two of the eight
 live-order banks. Group 0 also holds the verdict pipeline, the flags and the account and symbol macros, group 1 the counters,
-group 2 the kill manager, and group 3 the rest of the live-order table, the sweeper, the cancel ports and the BIST controller. In functional operation every group root takes
-``core_clk`` through its clock mux, and the ring node takes ``ring_clk``. With ``test_mode`` at 1 the roots take ``scan_clk``
-instead, group 0 directly and groups 1 to 3 through delay lines of 12, 26 and 43 buffer stages, which stagger the shift edges.
+group 2 the kill manager, and group 3 the rest of the live-order table, the sweeper, the cancel ports and the BIST controller.
+In functional operation every group root takes ``core_clk`` through its clock mux, and the ring node takes ``ring_clk``.
+With ``test_mode`` at 1 the roots take ``scan_clk`` instead, group 0 directly and groups 1 to 3 through delay lines of 12, 26 and 43 buffer stages, which stagger the shift edges.
 The ring node then shares group 3's line. The lines are in only while ``scan_en`` is 1, so capture edges reach all groups
 together. A clock mux may change its select only while both of its clocks are low, so ``test_mode`` must change only while
 ``core_clk``, ``ring_clk`` and ``scan_clk`` are all low. Shift leaves arbitrary state in every flop, so a core and a ring reset
@@ -161,8 +161,8 @@ In shift and capture each port is timed on the root of the group that holds its 
 `Shift-group offsets`_, so the tester must strobe the ports of each group with that group's offset.
 
 The budgets assume that a ``BUFx2_ASAP7_75t_R`` drives every input and that every output sees 5 fF, with derates of 5% on cells
-and nets and 10% on the macros. Every port that switches has a buffer of its own inside the block, and each input's first cell stands at its pin. A heavier load or a weaker
-driver on the crossbar side takes time out of these budgets.
+and nets and 10% on the macros. Every port that switches has a buffer of its own inside the block, and each input's first cell
+stands at its pin. A heavier load or a weaker driver on the crossbar side takes time out of these budgets.
 
 Power and supply
 ----------------
@@ -183,12 +183,13 @@ macro                   use               count  each, peak   each, shift
 The 14 macros come to 29.3 mW in the peak workload and 1.8 mW, their leakage alone, in shift.
 
 The chip's bumps lie on a 50 um grid starting 25 um in from the block's south-west die corner, VDD and VSS alternating in a
-checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 um pitch below it, VDD centred 7 um west of the bump
-centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in ``signoff/bumps.toml``, which ``make bumps``
-regenerates from the floorplan. The specification allows a static drop of 3% of the supply at 1.25 times each workload's
-power, which is 2.4% at the measured power, the figure that sign-off checks. The estimate in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r7 measured the block at 54.4 mW in the functional
-peak and 22.7 mW in shift, at SS, and the static drop at 1.44% (VDD) and 2.16% (VSS) in the peak and 0.68% and 0.64% in shift.
-These figures rest on the stated macro powers.
+checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 um pitch below it, VDD centred 7 um west of the
+bump centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in
+``signoff/bumps.toml``, which ``make bumps`` regenerates from the floorplan. The specification allows a static drop of 3% of the
+supply at 1.25 times each workload's power, which is 2.4% at the measured power, the figure that sign-off checks. The estimate
+in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r7 measured the block at 54.4 mW in the functional peak and
+22.7 mW in shift, at SS, and the static drop at 1.44% (VDD) and 2.16% (VSS) in the peak and 0.68% and 0.64% in shift. These figures
+rest on the stated macro powers.
 
 Scan
 ----
@@ -197,11 +198,11 @@ The block has 16 scan chains, four in each shift group, with chain *c* in group 
 The TAP flops are not scanned. The chains are stitched by location after the first global placement (:doc:`floorplan`, section
 "Placement, clock trees and routing").
 
-Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 5 ns. The tester skips two pulses around every ``scan_en``
-change and changes ``scan_en`` where the first skipped pulse would have fallen, so ``scan_clk`` is low for a whole period before
-and after the change. A delayed shift edge still in a line would otherwise clock a group once too often, and ``scan_en``, whose
-buffer tree sign-off does not time, needed up to 2.41 ns at SS to reach every scan flop on the layout of run r4. The full protocol and its margins are in
-:doc:`ring_and_test`, section "Scan protocol".
+Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 5 ns. The tester skips two pulses around every
+``scan_en`` change and changes ``scan_en`` where the first skipped pulse would have fallen, so ``scan_clk`` is low for a whole
+period before and after the change. A delayed shift edge still in a line would otherwise clock a group once too often, and
+``scan_en``, whose buffer tree sign-off does not time, needed up to 2.41 ns at SS to reach every scan flop on the layout of run
+r4. The full protocol and its margins are in :doc:`ring_and_test`, section "Scan protocol".
 
 Memory BIST
 -----------
@@ -213,8 +214,8 @@ uses the functional clocking, so ``core_clk`` must run and ``rst_n`` must be hig
 then restarts as after a core reset, so the exchange side must send its credits again here too.
 
 The bench's ``bist`` run passes on the routed netlists of runs r4, l5, r6 and l7, the last the same layout as r7
-(``make bist-netlist``, run record *Memory BIST on the routed netlist*). The ready outputs fell at the start and rose again after the restart 2,819 core cycles later, and a stuck bit put
-into cancel queue 2 was reported in its fail bit.
+(``make bist-netlist``, run record *Memory BIST on the routed netlist*). The ready outputs fell at the start and rose again after the
+restart 2,819 core cycles later, and a stuck bit put into cancel queue 2 was reported in its fail bit.
 
 Shift-group offsets
 -------------------
@@ -243,10 +244,10 @@ Known limitations
   outline is larger than first estimated in both directions.
 * Two of 30 drawn mutants survive the bench (the bar is 26 caught): the group 1 bypass select, which only a simulation with cell
   delays could see, and a decode that no reachable state exercises.
-* In shift, group 3's last delayed falling edge reaches its bypass 220.7 ps (SS, layout of run r7) before the point
-  where the test protocol changes ``scan_en``, against a derived need of 50 ps. Sign-off holds ``scan_en`` by case analysis in every mode, so its tree is timed only by
-  the own check of the group offsets. On the layout of run r7 that check left 4,470.4 ps at SS, a margin that rests on the
-  protocol's second dead cycle.
+* In shift, group 3's last delayed falling edge reaches its bypass 220.7 ps (SS, layout of run r7) before the point where the
+  test protocol changes ``scan_en``, against a derived need of 50 ps. Sign-off holds ``scan_en`` by case analysis in every mode,
+  so its tree is timed only by the own check of the group offsets. On the layout of run r7 that check left 4,470.4 ps at SS, a
+  margin that rests on the protocol's second dead cycle.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.
 * When a pass ends with several waiting releases, ``kill_ready`` stays low while they complete, up to six cycles each.

@@ -58,12 +58,12 @@ Diagnosis
 ---------
 
 No search hangs. Each search from an input takes about 4.5 s in ``shift`` against 0.6 s in ``func``, and nearly all of the
-difference goes with the four group clocks and the ring clock generated from ``scan_clk`` behind the delay lines. Our reading
-is that each search works out their latencies again, which with ``scan_en`` at 1 run through up to 43 delay stages and the
-trees behind them; we did not trace this inside the timer. The copy of the session took 33 minutes for the first survey: 9 minutes for the clock pairs, 24 minutes for the 276 inputs
-at 4 to 7 s each, and 0.1 s for the 338 outputs. The second survey, after the exceptions are replayed, and the list of
-port registers took 35 minutes more, with 26 minutes in the input searches, so the audit took 68.9 minutes in all. That is
-simply over the 60-minute limit.
+difference goes with the four group clocks and the ring clock generated from ``scan_clk`` behind the delay lines. Our reading is
+that each search works out their latencies again, which with ``scan_en`` at 1 run through up to 43 delay stages and the trees
+behind them; we did not trace this inside the timer. The copy of the session took 33 minutes for the first survey: 9 minutes for
+the clock pairs, 24 minutes for the 276 inputs at 4 to 7 s each, and 0.1 s for the 338 outputs. The second survey, after the
+exceptions are replayed, and the list of port registers took 35 minutes more, with 26 minutes in the input searches, so the
+audit took 68.9 minutes in all. That is simply over the 60-minute limit.
 
 The generated clocks are what the specification asks for and what the timing of the stagger needs: group clocks created at the mux
 outputs would lose the delay from the ``scan_clk`` pin through the lines, and ``scan_en`` must be held at 1 in this mode so

@@ -73,14 +73,14 @@ each. The tree builder had sized the leaf for its flops (38.5 ps at SS after the
 macro clock pin on its nearest leaf. Commit 44ebb2b gives each of the 18 macro clock pins a copy of its leaf's buffer instead,
 fed from that buffer's input, so the macros keep the latency of the registers around them.
 
-That flow, run l6, was judged without a whole sign-off run: no clock pin over 60 ps at TT (worst 33.3 ps, at a bank's clock
-pin) or SS (48.7 ps) in the project's own timing session, no router violation, func setup +57.7 ps at SS and hold +6.5 ps at
-FF in the flow's own report, 109,079 placed cells. The own checks passed 8 of 8 on it (offsets 361.8 ps at FF and 693.5 ps at
-SS, the last line edge 218.6 ps ahead of the ``scan_en`` change, ``scan_en`` 4,143 ps ahead of the next edge at SS), BIST
-passed on its routed netlist in 2,819 cycles, and sign-off's ``clocks``, ``routing`` and ``lvs`` checks passed on it, in a run of only those three on a copy of the
-configuration that names its build folder: worst clock-pin slew 27.2 ps at TT (0 of 15,529 pins over 60 ps), port skew 12.2 ps
-at most. The whole sign-off run of this layout followed as run r6 (functional peak only), which read 10.9 ps of port skew
-on the same DEF. The cause of that difference was not traced.
+That flow, run l6, was judged without a whole sign-off run: no clock pin over 60 ps at TT (worst 33.3 ps, at a bank's clock pin)
+or SS (48.7 ps) in the project's own timing session, no router violation, func setup +57.7 ps at SS and hold +6.5 ps at FF in
+the flow's own report, 109,079 placed cells. The own checks passed 8 of 8 on it (offsets 361.8 ps at FF and 693.5 ps at SS, the
+last line edge 218.6 ps ahead of the ``scan_en`` change, ``scan_en`` 4,143 ps ahead of the next edge at SS), BIST passed on its
+routed netlist in 2,819 cycles, and sign-off's ``clocks``, ``routing`` and ``lvs`` checks passed on it, in a run of only those
+three on a copy of the configuration that names its build folder: worst clock-pin slew 27.2 ps at TT (0 of 15,529 pins over
+60 ps), port skew 12.2 ps at most. The whole sign-off run of this layout followed as run r6 (functional peak only), which read
+10.9 ps of port skew on the same DEF. The cause of that difference was not traced.
 
 Not checked
 -----------

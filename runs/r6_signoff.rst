@@ -54,12 +54,12 @@ While the run went on, ``make liberty-compare`` on r6's views failed::
     RESULT liberty against flat SS FF: 2 faults, tolerance 5 ps; FAIL
 
 Every other port group agreed within 1.6 ps. The port was ``kill_valid``. Its only load, the input buffer ``input32``, stood
-87 um along the edge and 7 um in from the pin, so the pin carried 16.6 fF of wire where the layout of run l5 had 6.1 fF. In flat timing the driver sees that
-wire as a resistive net (54.1 ps to the port, 101.7 ps slew); the Liberty view can only give the top a lumped pin capacitance
-(46.3 ps, 88.2 ps slew) and an arc measured from the pin, so the two readings of the same path part by 6.3 ps at both corners.
-The same difference at both corners, where the cells differ, points at the wire, since one SPEF serves both. The placer had
-put the first cells of the 261 inputs anywhere between their pins and their loads: the median was 3.6 um from the pin
-(Manhattan distance), 48 were over 20 um away and 20 over 40 um.
+87 um along the edge and 7 um in from the pin, so the pin carried 16.6 fF of wire where the layout of run l5 had 6.1 fF. In flat
+timing the driver sees that wire as a resistive net (54.1 ps to the port, 101.7 ps slew); the Liberty view can only give the top
+a lumped pin capacitance (46.3 ps, 88.2 ps slew) and an arc measured from the pin, so the two readings of the same path part by
+6.3 ps at both corners. The same difference at both corners, where the cells differ, points at the wire, since one SPEF serves
+both. The placer had put the first cells of the 261 inputs anywhere between their pins and their loads: the median was 3.6 um
+from the pin (Manhattan distance), 48 were over 20 um away and 20 over 40 um.
 
 BIST passed on r6's routed netlist (2,819 cycles).
 

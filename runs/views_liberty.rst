@@ -15,8 +15,9 @@ one corner, as the views are written.
 
 For each port group the comparison takes the worst setup and hold slack of the inputs and the latest and earliest clock to
 output of the outputs, and fails where the model and the flat timing are more than 5 ps apart or where a port is timed in one
-view only. The last check was added after the run, and the run's reports were judged again with it and still passed. The 17 reserved inputs that the
-netlist leaves unread and the two constant bits of ``kill_ack_data`` have no arc in either view and are left out.
+view only. The last check was added after the run, and the run's reports were judged again with it and still passed. The 17
+reserved inputs that the netlist leaves unread and the two constant bits of ``kill_ack_data`` have no arc in either view and are
+left out.
 
 Result
 ------
