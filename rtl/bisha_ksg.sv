@@ -500,6 +500,7 @@ module bisha_ksg
   ksg_flags u_flags (
     .clk(clk_g0),
     .rst(rst_func),
+    .scan_en(scan_en),
     .session_read(session_read),
     .session_killed(session_killed),
     .desk_read(desk_read),
@@ -532,6 +533,7 @@ module bisha_ksg
   ) u_kill_manager (
     .clk(clk_g2),
     .rst(rst_func),
+    .scan_en(scan_en),
     .kill_valid(kill_valid),
     .kill_ready(kill_ready),
     .kill_data(kill_data),
@@ -611,6 +613,7 @@ module bisha_ksg
     .clk(clk_g3),
     .clk_pair({clk_g3, clk_g2, clk_g1, clk_g0}),
     .rst(rst_func),
+    .scan_en(scan_en),
     .init_done(init_done),
     .ret_valid(ret_valid),
     .ret_data(ret_data),
@@ -695,6 +698,7 @@ module bisha_ksg
   ) u_cancel_port0 (
     .clk(clk_g3),
     .rst(rst_func),
+    .scan_en(scan_en),
     .init_done(init_done),
     .cxl_credit(cxl_credit[0]),
     .cxl_valid(cxl_valid[0]),
@@ -726,6 +730,7 @@ module bisha_ksg
   ) u_cancel_port1 (
     .clk(clk_g3),
     .rst(rst_func),
+    .scan_en(scan_en),
     .init_done(init_done),
     .cxl_credit(cxl_credit[1]),
     .cxl_valid(cxl_valid[1]),
@@ -757,6 +762,7 @@ module bisha_ksg
   ) u_cancel_port2 (
     .clk(clk_g3),
     .rst(rst_func),
+    .scan_en(scan_en),
     .init_done(init_done),
     .cxl_credit(cxl_credit[2]),
     .cxl_valid(cxl_valid[2]),
@@ -788,6 +794,7 @@ module bisha_ksg
   ) u_cancel_port3 (
     .clk(clk_g3),
     .rst(rst_func),
+    .scan_en(scan_en),
     .init_done(init_done),
     .cxl_credit(cxl_credit[3]),
     .cxl_valid(cxl_valid[3]),
@@ -831,6 +838,7 @@ module bisha_ksg
   ksg_counters u_counters (
     .clk(clk_g1),
     .rst(rst_func),
+    .scan_en(scan_en),
     .ev_order(ev_order),
     .ev_accept(ev_accept),
     .ev_reject(ev_reject),
@@ -886,6 +894,7 @@ module bisha_ksg
   ksg_mbist u_mbist (
     .clk(clk_g3),
     .rst(rst_core),
+    .scan_en(scan_en),
     .tap_trst_n(tap_trst_n),
     .tap_start(bist_start),
     .tap_selected(bist_selected),

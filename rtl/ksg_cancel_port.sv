@@ -10,6 +10,7 @@ module ksg_cancel_port
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic init_done,
 
   // exchange port
@@ -165,15 +166,21 @@ module ksg_cancel_port
   assign tail = valid_mid[head_next] ? !head_next : head_next;
   assign q_ren = count_q != 8'd0 && (!fetched_q || fill);
 
-  always_ff @(posedge clk) begin
+  // queue pointers, clocked only with a queue write or read
+  logic pointer_clk;
+
+  ksg_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(q_wen || q_ren || rst),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (rst) begin
       wptr_q <= '0;
       rptr_q <= '0;
       count_q <= '0;
-      fetched_q <= 1'b0;
-      head_q <= 1'b0;
-      slot_valid_q <= '0;
-      slot_have_q <= '0;
     end else begin
       if (q_wen) begin
         wptr_q <= wptr_q + 7'd1;
@@ -182,6 +189,16 @@ module ksg_cancel_port
         rptr_q <= rptr_q + 7'd1;
       end
       count_q <= count_q + 8'(q_wen) - 8'(q_ren);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched_q <= 1'b0;
+      head_q <= 1'b0;
+      slot_valid_q <= '0;
+      slot_have_q <= '0;
+    end else begin
       fetched_q <= q_ren || (fetched_q && !fill);
       head_q <= head_next;
       for (int s = 0; s < 2; s++) begin
@@ -198,10 +215,19 @@ module ksg_cancel_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_grant) begin
-      fetch_slot_q <= fetch_slot;
-    end
+  // Slot rows and masks change only with a fill or a step of the current
+  // word. The owed bits stay on the free clock, because retires clear them in
+  // any cycle and their next state is the block's slowest path.
+  logic slot_clk;
+
+  ksg_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(fill || send || skip || rst),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (fill && tail == 1'(s)) begin
         slot_row_q[s] <= q_rdata[15:8];
@@ -209,6 +235,14 @@ module ksg_cancel_port
       end else if (s == int'(head_q) && (send || skip)) begin
         slot_mask_q[s] <= cur_mask & ~lowest;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_grant) begin
+      fetch_slot_q <= fetch_slot;
+    end
+    for (int s = 0; s < 2; s++) begin
       if (fetch_valid && fetch_slot_q == 1'(s)) begin
         slot_owed_q[s] <= fetched_owed & ~clear_mask[s] & ~sent_mask;
       end else begin
@@ -236,12 +270,29 @@ module ksg_cancel_port
   always_ff @(posedge clk) begin
     if (rst) begin
       cxl_valid <= 1'b0;
-      cxl_data <= '0;
       ev_stale <= 1'b0;
     end else begin
       cxl_valid <= send;
-      cxl_data <= send ? {19'b0, PORT_ID, cur_row, bank} : 32'd0;
       ev_stale <= skip;
+    end
+  end
+
+  // The cancel word falls back to zero after a send, so its gate also opens
+  // while the word is not zero.
+  logic data_clk;
+
+  ksg_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(send || cxl_data != 32'd0 || rst),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      cxl_data <= '0;
+    end else begin
+      cxl_data <= send ? {19'b0, PORT_ID, cur_row, bank} : 32'd0;
     end
   end
 

@@ -8,6 +8,7 @@
 module ksg_counters (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // events
   input  logic ev_order,
@@ -92,16 +93,97 @@ module ksg_counters (
   // Each counter is four bytes with the carries between them registered, to
   // keep the adders short. A carry reaches byte k k cycles late, so a
   // snapshot takes byte k k cycles after the request.
+  logic [8:0] sum [COUNTERS][4];
+  logic [2:0] carry_any;
+
+  always_comb begin
+    carry_any = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      sum[i][0] = 9'(count[i][0]) + 9'(increment[i]);
+      for (int k = 1; k < 4; k++) begin
+        sum[i][k] = 9'(count[i][k]) + 9'(carry[i][k-1]);
+      end
+      carry_any = carry_any | carry[i];
+    end
+  end
+
+  // The carries stay on the free clock, because a carry set at one edge must
+  // fall back to 0 at the next.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (rst) begin
-        count[i] <= '{default: '0};
         carry[i] <= '0;
       end else begin
-        {carry[i][0], count[i][0]} <= 9'(count[i][0]) + 9'(increment[i]);
-        {carry[i][1], count[i][1]} <= 9'(count[i][1]) + 9'(carry[i][0]);
-        {carry[i][2], count[i][2]} <= 9'(count[i][2]) + 9'(carry[i][1]);
-        count[i][3] <= count[i][3] + 8'(carry[i][2]);
+        carry[i] <= {sum[i][2][8], sum[i][1][8], sum[i][0][8]};
+      end
+    end
+  end
+
+  // The low bytes of the order, accept, reject and retire counters count in
+  // most cycles of the peak and stay on the free clock. The low bytes of the
+  // other twelve share a gate that opens with any of their increments, and
+  // byte k of all counters is clocked only with a carry into byte k. A closed
+  // gate holds a byte, which is what its adder gives without an increment or
+  // a carry.
+  localparam logic [COUNTERS-1:0] BUSY_COUNTERS = 16'b0000_0100_0000_0111;
+
+  logic rare_increment;
+
+  always_comb begin
+    rare_increment = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (!BUSY_COUNTERS[i]) begin
+        rare_increment = rare_increment || increment[i] != 3'd0;
+      end
+    end
+  end
+
+  logic rare_clk;
+
+  ksg_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(rare_increment || rst),
+    .test_enable(scan_en),
+    .gated_clk(rare_clk)
+  );
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_low_byte
+    if (BUSY_COUNTERS[i]) begin : g_free
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          count[i][0] <= '0;
+        end else begin
+          count[i][0] <= sum[i][0][7:0];
+        end
+      end
+    end else begin : g_gated
+      always_ff @(posedge rare_clk) begin
+        if (rst) begin
+          count[i][0] <= '0;
+        end else begin
+          count[i][0] <= sum[i][0][7:0];
+        end
+      end
+    end
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : g_high_byte
+    logic byte_clk;
+
+    ksg_clock_gate u_gate (
+      .clk(clk),
+      .enable(carry_any[k-1] || rst),
+      .test_enable(scan_en),
+      .gated_clk(byte_clk)
+    );
+
+    for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+      always_ff @(posedge byte_clk) begin
+        if (rst) begin
+          count[i][k] <= '0;
+        end else begin
+          count[i][k] <= sum[i][k][7:0];
+        end
       end
     end
   end
@@ -146,12 +228,23 @@ module ksg_counters (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
-      for (int k = 0; k < 4; k++) begin
+  // One gate for each byte column of the snapshot. It opens exactly when the
+  // column is reset or taken, so the registers need no hold path.
+  for (genvar k = 0; k < 4; k++) begin : g_snapshot
+    logic column_clk;
+
+    ksg_clock_gate u_gate (
+      .clk(clk),
+      .enable(snap_step[k] || rst),
+      .test_enable(scan_en),
+      .gated_clk(column_clk)
+    );
+
+    for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+      always_ff @(posedge column_clk) begin
         if (rst) begin
           snapshot[32*i+8*k +: 8] <= '0;
-        end else if (snap_step[k]) begin
+        end else begin
           snapshot[32*i+8*k +: 8] <= count[i][k];
         end
       end
@@ -205,7 +298,16 @@ module ksg_counters (
   end
 
   // held ring data, stable since before the toggle moved
-  always_ff @(posedge clk) begin
+  logic acct_clk;
+
+  ksg_clock_gate u_acct_gate (
+    .clk(clk),
+    .enable(acct_take || rst),
+    .test_enable(scan_en),
+    .gated_clk(acct_clk)
+  );
+
+  always_ff @(posedge acct_clk) begin
     if (acct_take) begin
       cfg_acct_index <= acct_index;
       cfg_acct_desk <= acct_value[7:0];

@@ -11,6 +11,7 @@ module ksg_kill_manager
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // kill commands
   input  logic kill_valid,
@@ -107,7 +108,16 @@ module ksg_kill_manager
   assign queue_count_next = queue_count - 2'(dequeue) + 2'(new_cmd);
   assign queue_slot = (queue_count - 2'(dequeue)) != 2'd0;
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  ksg_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(dequeue || new_cmd || rst),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (dequeue) begin
       queue_data[0] <= queue_data[1];
     end
@@ -355,7 +365,16 @@ module ksg_kill_manager
   end
 
   // job registers
-  always_ff @(posedge clk) begin
+  logic job_clk;
+
+  ksg_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_load || state_q == STATE_INIT || rst),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (job_load) begin
       case (job_source)
         SOURCE_RECORD: begin
@@ -420,10 +439,21 @@ module ksg_kill_manager
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word is written only in the merge state, which is also the whole
+  // enable of its gate, so it needs no hold path.
+  logic word_clk;
+
+  ksg_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(state_q == STATE_MERGE || rst),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (rst) begin
       word_q <= '0;
-    end else if (state_q == STATE_MERGE) begin
+    end else begin
       word_q <= merged;
     end
   end
@@ -434,7 +464,6 @@ module ksg_kill_manager
       state_q <= STATE_INIT;
       init_done_q <= 1'b0;
       ack_valid_q <= 1'b0;
-      ack_data_q <= '0;
       ready_q <= 1'b0;
       cmd_taken_q <= 1'b0;
       queue_count <= '0;
@@ -445,9 +474,6 @@ module ksg_kill_manager
         init_done_q <= 1'b1;
       end
       ack_valid_q <= ack_load;
-      if (ack_load) begin
-        ack_data_q <= ack_next;
-      end
       // The pin register makes a transfer visible a cycle late, so the transfer itself also drops ready, one gate
       // behind the pin: a second command would otherwise wait behind the first and miss the acknowledgement bound.
       ready_q <= !(kill_valid && ready_q) && state_next == STATE_IDLE && queue_count_next == 2'd0
@@ -456,6 +482,24 @@ module ksg_kill_manager
       cmd_taken_q <= ready_q;
       queue_count <= queue_count_next;
       cfg_done_q <= cfg_end;
+    end
+  end
+
+  // acknowledgement word, loaded on its own gate's whole enable
+  logic ack_clk;
+
+  ksg_clock_gate u_ack_gate (
+    .clk(clk),
+    .enable(ack_load || rst),
+    .test_enable(scan_en),
+    .gated_clk(ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    if (rst) begin
+      ack_data_q <= '0;
+    end else begin
+      ack_data_q <= ack_next;
     end
   end
 
@@ -473,7 +517,16 @@ module ksg_kill_manager
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cfg_clk;
+
+  ksg_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_acct_valid || rst),
+    .test_enable(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (cfg_acct_valid) begin
       cfg_index_q <= cfg_acct_index;
       cfg_desk_q <= cfg_acct_desk;
@@ -509,7 +562,19 @@ module ksg_kill_manager
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Ring pointers and record flags hold unless a record is queued, taken,
+  // ended, freed or marked, or a youngest flag or mark is cleared.
+  logic ring_clk;
+
+  ksg_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(enqueue || sw_take || sw_pass_done || free_step || youngest_clear || mark_set || mark_clear
+            || completion_end || rst),
+    .test_enable(scan_en),
+    .gated_clk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
     if (rst) begin
       tail_q <= '0;
       queue_head_q <= '0;
@@ -529,7 +594,17 @@ module ksg_kill_manager
     end
   end
 
-  always_ff @(posedge clk) begin
+  // record contents
+  logic record_clk;
+
+  ksg_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(enqueue || mark_set || rst),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     for (int index = 0; index < RECORDS; index++) begin
       if (enqueue && tail_index == 4'(index)) begin
         rec_level[index] <= job_level;

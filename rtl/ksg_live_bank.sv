@@ -9,6 +9,7 @@ module ksg_live_bank
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // accepted order
   input  logic acc_valid,
@@ -98,20 +99,48 @@ module ksg_live_bank
     assign cx_row[i] = cx_handle[11 * i + 3 +: 8];
   end
 
-  // row lines
+  // Row lines, decoded in two levels: a group of 16 rows, then the row within it. The group terms
+  // also open the group's clock gate.
+  logic [15:0] acc_group;
+  logic [15:0] acc_low;
+  logic [15:0] match_group;
+  logic [15:0] match_low;
+  logic [15:0] ret_group [4];
+  logic [15:0] ret_low [4];
+  logic [15:0] cancel_group [4];
+  logic [15:0] cancel_low [4];
+
+  always_comb begin
+    acc_group = {15'b0, acc_here} << acc_row[7:4];
+    acc_low = 16'b1 << acc_row[3:0];
+    match_group = {15'b0, mt_valid && mt_hit} << mt_row[7:4];
+    match_low = 16'b1 << mt_row[3:0];
+    for (int i = 0; i < 4; i++) begin
+      ret_group[i] = {15'b0, ret_here[i]} << ret_row[i][7:4];
+      ret_low[i] = 16'b1 << ret_row[i][3:0];
+      cancel_group[i] = {15'b0, cx_here[i]} << cx_row[i][7:4];
+      cancel_low[i] = 16'b1 << cx_row[i][3:0];
+    end
+  end
+
   logic [255:0] acc_line;
   logic [255:0] ret_line;
   logic [255:0] match_line;
   logic [255:0] cancel_line;
+  logic [15:0] group_write;
 
   always_comb begin
-    acc_line = {255'b0, acc_here} << acc_row;
-    match_line = {255'b0, mt_valid && mt_hit} << mt_row;
-    ret_line = '0;
-    cancel_line = '0;
-    for (int i = 0; i < 4; i++) begin
-      ret_line = ret_line | ({255'b0, ret_here[i]} << ret_row[i]);
-      cancel_line = cancel_line | ({255'b0, cx_here[i]} << cx_row[i]);
+    for (int g = 0; g < 16; g++) begin
+      acc_line[16 * g +: 16] = acc_low & {16{acc_group[g]}};
+      match_line[16 * g +: 16] = match_low & {16{match_group[g]}};
+      ret_line[16 * g +: 16] = '0;
+      cancel_line[16 * g +: 16] = '0;
+      group_write[g] = acc_group[g] | match_group[g];
+      for (int i = 0; i < 4; i++) begin
+        ret_line[16 * g +: 16] = ret_line[16 * g +: 16] | (ret_low[i] & {16{ret_group[i][g]}});
+        cancel_line[16 * g +: 16] = cancel_line[16 * g +: 16] | (cancel_low[i] & {16{cancel_group[i][g]}});
+        group_write[g] = group_write[g] | ret_group[i][g] | cancel_group[i][g];
+      end
     end
   end
 
@@ -124,19 +153,32 @@ module ksg_live_bank
   assign state1_next = ~acc_line & ~ret_line & (state1 | match_line);
   assign state0_next = acc_line | (~ret_line & ((state0 & ~match_line) | (owed & cancel_line)));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state0 <= '0;
-      state1 <= '0;
-    end else begin
-      state0 <= state0_next;
-      state1 <= state1_next;
-    end
-  end
+  // One clock gate for each group of 16 rows. Every handle keeps its own hold path under the
+  // gate, since a write opens the gate for all 16 rows of its group.
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic group_clk;
 
-  always_ff @(posedge clk) begin
-    port0 <= (acc_line & {256{acc_entry[ENT_PORT_LSB]}}) | (~acc_line & port0);
-    port1 <= (acc_line & {256{acc_entry[ENT_PORT_LSB + 1]}}) | (~acc_line & port1);
+    ksg_clock_gate u_gate (
+      .clk(clk),
+      .enable(group_write[g] || rst),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        state0[16 * g +: 16] <= '0;
+        state1[16 * g +: 16] <= '0;
+      end else begin
+        state0[16 * g +: 16] <= state0_next[16 * g +: 16];
+        state1[16 * g +: 16] <= state1_next[16 * g +: 16];
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      port0[16 * g +: 16] <= (acc_line[16 * g +: 16] & {16{acc_entry[ENT_PORT_LSB]}}) | (~acc_line[16 * g +: 16] & port0[16 * g +: 16]);
+      port1[16 * g +: 16] <= (acc_line[16 * g +: 16] & {16{acc_entry[ENT_PORT_LSB + 1]}}) | (~acc_line[16 * g +: 16] & port1[16 * g +: 16]);
+    end
   end
 
   // Lookups select a row by a one-hot line, which keeps the select fan-out off the long paths

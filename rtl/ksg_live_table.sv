@@ -8,6 +8,7 @@ module ksg_live_table
   input  logic clk,
   input  logic [3:0] clk_pair,
   input  logic rst,
+  input  logic scan_en,
   input  logic init_done,
 
   // retire ports
@@ -214,6 +215,7 @@ module ksg_live_table
     ) u_bank (
       .clk(bank_clk),
       .rst(rst),
+      .scan_en(scan_en),
       .acc_valid(acc_valid),
       .acc_handle(acc_handle),
       .acc_entry(acc_entry[ENT_SIDE_BIT:0]),

@@ -8,6 +8,7 @@
 module ksg_mbist (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic tap_trst_n,
   input  logic tap_start,
   input  logic tap_selected,
@@ -136,8 +137,18 @@ module ksg_mbist (
     endcase
   end
 
-  // operation registers
-  always_ff @(posedge clk) begin
+  // Operation registers. They change only with a reset, a start or while
+  // busy, which is the whole enable of their gate, so they need no hold path.
+  logic operation_clk;
+
+  ksg_clock_gate u_operation_gate (
+    .clk(clk),
+    .enable(start || bist_busy || rst),
+    .test_enable(scan_en),
+    .gated_clk(operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
     if (rst) begin
       bist_busy <= 1'b0;
       element <= UP_WRITE_ZERO;
@@ -156,7 +167,7 @@ module ksg_mbist (
       bist_we <= 1'b1;
       bist_data <= 1'b0;
       bist_ce <= 1'b1;
-    end else if (bist_busy) begin
+    end else begin
       bist_busy <= !finish;
       element <= element_next;
       descending <= element_next == DOWN_READ_ZERO || element_next == DOWN_READ_ONE;
@@ -201,16 +212,33 @@ module ksg_mbist (
     end
   end
 
-  // status, held until the next start or core reset
-  always_ff @(posedge clk) begin
+  // Status, held until the next start or core reset. A fail bit can only be
+  // set in a compare cycle, so the gate opens on the compares, the finish, a
+  // start or the reset.
+  logic status_clk;
+
+  ksg_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(check_main || check_symbol || check_queue || finish || start || rst),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (rst || start) begin
       fail <= '0;
-      fail_any <= 1'b0;
       done <= 1'b0;
     end else begin
       fail <= fail | mismatch;
-      fail_any <= fail != '0;
       done <= done || finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      fail_any <= 1'b0;
+    end else begin
+      fail_any <= fail != '0;
     end
   end
 
