@@ -20,6 +20,11 @@ source constraints/crossings_test.sdc
 # paths into SI stay timed.
 set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 
+# Likewise, scan_en holds every clock gate open through its test enable, so the
+# functional enable is not sampled in this mode. Its check against the gate's
+# clock pin stays in the other modes.
+set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
+
 # The tester strobes only scan_out while scan_en is 1, so the functional
 # outputs are not compared in this mode and stay timed in capture.
 set_false_path -to [get_ports {ord_in_ready ord_out_valid ord_out_data[*] ord_out_verdict[*] kill_ready kill_ack_valid kill_ack_data[*] cxl_valid[*] cxl_data[*] ring_out_valid ring_out_data[*]}]

@@ -20,7 +20,7 @@ proc driver_of {net} {
   return NULL
 }
 
-# Follows a clock pin back through buffers and inverters to its group root.
+# Follows a clock pin back through buffers, inverters and clock gates to its group root.
 proc clock_group {iterm} {
   global roots group_of_net
   set trail {}
@@ -41,6 +41,11 @@ proc clock_group {iterm} {
     if {[dict exists $roots [$inst getName]]} {
       set group [dict get $roots [$inst getName]]
       break
+    }
+    # A clock gate is passed from its output to its clock pin.
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
     }
     set inputs [lmap pin [$inst getITerms] {
       if {![$pin isInputSignal]} continue
