@@ -13,6 +13,12 @@ patience = 2
 [vars]
 workload = "peak"
 
+# Power in the functional peak, the target of release 1.1 (release 1.0 drew
+# 54.4 mW). The shift workload draws about half of it.
+[[goal]]
+figure = "power_mw"
+max = 42.0
+
 [files]
 synth = "build/flow/synth/bisha_ksg.v"
 def = "build/flow/route.def"
