@@ -22,6 +22,8 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/gating.mk
+include tools/wrap.mk
 -include model/model.mk
 
 .PHONY: synth scan floorplan pdn global_place stitch place cts repair grt route final gds views ci-flow equivalence equivalence-route early check-floorplan test-check-floorplan \
