@@ -19,6 +19,15 @@ workload = "peak"
 figure = "power_mw"
 max = 42.0
 
+# Port-level runs beyond the release 1.0 testbench, which stays unchanged: a kill
+# and release of every desk, and a BIST that takes capture pulses at its upper
+# addresses. Sign-off counts them in a normal run but not at a release.
+[[extra_bench]]
+top = "ksg_extra_tb"
+files = ["tb/ksg_tb_pkg.sv", "verif/ksg_extra_tb.sv"]
+inc = ["tb", "tb/models"]
+plusargs = ["+test=desk_flags", "+test=bist_capture"]
+
 [files]
 synth = "build/flow/synth/bisha_ksg.v"
 def = "build/flow/route.def"
