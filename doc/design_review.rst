@@ -3,8 +3,10 @@ Design review
 
 The plan (:doc:`specification` with its floorplan and clocking) was reviewed against the requirements before design work began, working concrete cases through it. Each row below is a fault
 shown with such a case, and the plan was changed to remove it. A second reading of the plan gave the rows marked SR, and writing the
-specification gave the rows marked S. The last column names the testbench run or flow run that covers the row; the
-state of each run is kept in :doc:`verification` and in the README.
+specification gave the rows marked S. The clock gating of release 1.1 (:doc:`specification`, section "Clock gating") was
+reviewed in the same way against the requirements and the built release 1.0, which gave rows DR-11 to DR-15. The last column
+names the testbench run, check or flow run that covers the row. The state of each run is kept in :doc:`verification` and in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +133,49 @@ state of each run is kept in :doc:`verification` and in the README.
      - low
      - The ring's CONFIG register reports ``KILL_SLOTS``.
      - ``+test=workload``
+   * - DR-11
+     - Desks 0 to 31 share one gate. Desk 3 is killed and acknowledged, then desk 17, whose write opens the gate. Without a
+       hold path all 32 flops load the written value, so desk 3 clears and its orders are accepted again. In a bank, a retire
+       of handle 40 clocks rows 0 to 15, and handle 8, owed a cancel on port 2, loses its state and never gets its cancel.
+     - high
+     - Under a shared gate every register keeps its own write select and hold path. Only a register whose load condition is
+       the whole enable of its gate drops the multiplexer.
+     - the release 1.0 bench on the 1.1 RTL, and the equivalence proof of each gated unit against its 1.0 RTL with each gate
+       folded into its registers as a load enable (``make gate-equiv``), run g1
+   * - DR-12
+     - A counter's upper byte is gated on the carry from the byte below. If the carry flop sat behind that gate too, a wrap of
+       byte 1 would set it, the gate would shut at the next edge, and the carry would stay 1, so byte 2 would count every
+       cycle and every snapshot over the ring would be wrong. A pulse or event flag gated on its own event sticks in the
+       same way.
+     - medium
+     - A register whose next value is a default (carry, pulse, event flag, increment stage) stays on the free clock unless
+       its non-default value is in the enable.
+     - the equivalence proof of DR-11, and the counter wrap bench (``make counter-wrap``), more than 65,536 orders with
+       snapshots on each side of the byte wraps, run g1
+   * - DR-13
+     - The scan stitch finds a flop's shift group by walking from its clock pin back through cells with one input. A clock
+       gate has three (clock, enable and test enable), so the 8,768 flops behind the bank and flag gates get no group and the
+       stage stops.
+     - medium
+     - The trace passes a gate from its output to its clock pin, as the chain check already does.
+     - the scan stitch and the chain check (16 chains, four a group, equal within one flop) on the 1.1 placement, run l8
+   * - DR-14
+     - The kept hold paths leave the multiplexers in, and the gates and their enable decode add about 2,000 cells and
+       200 um2. An outline derived again at 54% would come to about 47,000 um2, over the die goal of 46,600 um2, and any new
+       outline moves the 538 south pins that the four copies abut, and the bumps.
+     - medium
+     - Release 1.1 keeps the outline, pins and bumps of release 1.0, and its netlist must stay within the starting-utilization
+       band of that outline (54% within half a point, about 228 um2 of cells).
+     - the starting-utilization check (``make start-utilization``) and the die goals, runs l8 and r9
+   * - DR-15
+     - With the hold paths kept, a mutant that forces an enable to 1 changes no output, and the bench has no power check.
+       Release 1.0 catches 28 of 30 mutants against a bar of 26 (runs r7 and r8), so three more survivors would fail the
+       mutants check.
+     - medium
+     - Each enable is the OR of the write selects that the state logic uses, so a mutant of a select changes state as well.
+       A mutant confined to a gate's final OR meets an assertion in a new file that the gate opens only in a cycle in which
+       one of its registers is written or reset. A mutant that still survives is listed.
+     - the mutants stage of sign-off on the 1.1 RTL, run g1: 25 of 30 with the release 1.0 bench alone, 27 of 30 with the
+       port-level runs of ``verif/ksg_extra_tb.sv``. The gate-open assertions (``verif/ksg_gate_checks.sv``, ``make
+       gate-checks``) can't join sign-off's bench, which may not reach inside the design. Survivor 15, a gate held open,
+       changes no register, as the hold proof of ``make gate-proofs`` shows.
