@@ -24,6 +24,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/gating.mk
 include tools/wrap.mk
+include verif/proofs.mk
 -include model/model.mk
 
 .PHONY: synth scan floorplan pdn global_place stitch place cts repair grt route final gds views ci-flow equivalence equivalence-route early check-floorplan test-check-floorplan \
