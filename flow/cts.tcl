@@ -41,7 +41,23 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins set aside: [expr {[llength $macro_clocks] / 2}]"
 
-clock_tree_synthesis -clk_nets $root_names -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Trees behind the clock gates first, so that the group trees see their delays
+# and balance each gated branch with the registers clocked straight from the root.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "clock gates: [llength $gated_nets]"
+# Tree buffers are sized to their loads. BUFx2 and BUFx3 in the trunks
+# (first trial, run l8) slowed the group trees and spread their leaves by up
+# to 90 ps, so the smallest tree buffer is BUFx4. The slew target stays
+# under the 60 ps clock-pin limit at TT with room for the SS corner.
+set cts_slew 55
+set tree_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_slew $cts_slew
+clock_tree_synthesis -clk_nets $root_names -root_buf BUFx12f_ASAP7_75t_R -buf_list $tree_cells -max_slew $cts_slew
 
 # Leaf nets under each root: nets that reach register clock pins, by root
 proc clock_root {net} {

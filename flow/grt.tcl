@@ -20,8 +20,12 @@ report_scenes $reports/grt_modes.txt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Detailed routing took 5 to 8 ps of hold at FF, mostly on scan paths from
+# gated to ungated flops, and gave some setup back (run l8). The hold margin
+# covers that loss. Hold repair keeps the setup margin: at a hold margin of
+# 15 ps without it, setup fell from +66 to +19 ps.
+repair_timing -setup -setup_margin 40
+repair_timing -hold -hold_margin 17 -setup_margin 40
 place_input_cells
 detailed_placement
 global_route -end_incremental

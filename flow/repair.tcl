@@ -21,8 +21,10 @@ estimate_parasitics -placement
 report_scenes $reports/cts_modes.txt
 
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+# The margins carry the extra skew of the gated trees. The enables are timed
+# against their gates' clock pins, which see the edge a gated branch earlier.
+repair_timing -setup -setup_margin 45
+repair_timing -hold -hold_margin 8 -setup_margin 45
 place_input_cells
 detailed_placement
 check_placement -verbose
