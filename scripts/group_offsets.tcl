@@ -27,6 +27,15 @@ foreach macro $::env(MACROS) {
 read_def $::env(OFFSET_DEF)
 
 read_sdc constraints/shift.sdc
+
+# This timer passes no edge through a clock gate whose test enable is held at
+# 1, which would leave every gated flop without an arrival. Held at 0 here,
+# with the functional enable free, the gate passes the edge on the same CLK to
+# GCLK arc that it uses in shift.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+if {[llength $gate_enables]} {
+  set_case_analysis 0 $gate_enables
+}
 source $platform/setRC.tcl
 if {$::env(OFFSET_SPEF) ne ""} {
   read_spef $::env(OFFSET_SPEF)
@@ -67,11 +76,17 @@ foreach group {1 2 3} {
 # bypass is no longer held, so each flop's capture edge is the earlier of its
 # two clock paths.
 unset_case_analysis [get_ports scan_en]
+if {[llength $gate_enables]} {
+  unset_case_analysis $gate_enables
+}
 set_input_delay 0 -clock scan_clk -clock_fall [get_ports scan_en]
 set worst {}
 set worst_pin {}
 set count 0
-foreach pin [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"] {
+# The clock gates' test enables count too: a gate whose SE falls late
+# passes the capture edge whatever its functional enable.
+set enable_pins [concat [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"] $gate_enables]
+foreach pin $enable_pins {
   set slack [get_property $pin slack_max]
   incr count
   if {$worst eq "" || $slack < $worst} {
