@@ -54,7 +54,9 @@ module ksg_counters (
   localparam logic [3:0] RESET_STRETCH = 4'd15;
 
   logic [2:0] increment [COUNTERS];
-  logic [7:0] count [COUNTERS][4];
+  // Packed, since its bytes are clocked by four different gates, and an array
+  // written on several clocks stays an unmapped memory in sign-off's RTL reader.
+  logic [COUNTERS-1:0][3:0][7:0] count;
   logic [2:0] carry [COUNTERS];
   logic [3:0] snap_step;
   logic [2:0] ring_sync;
