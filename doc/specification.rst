@@ -342,7 +342,10 @@ survivor.
 RTL freeze
 ----------
 
-The RTL of release 1.1 is frozen as of commit 3bd7db1, which adds the clock gates above to the RTL of release 1.0. Release 1.0
+The RTL of release 1.1 is frozen as of commit 66a81e0. Commit 3bd7db1 added the clock gates above to the RTL of release 1.0,
+and 66a81e0 packed the counter bytes into one vector, since sign-off's RTL reader can't map an array that is written on
+several clocks. Synthesis of the frozen RTL (run l8) gives 95,938 cells, 15,529 of them registers, with a cell area of
+23,330 um2, and its placement starts at 54.06% utilization. Release 1.0
 was frozen as of commit 7a71aa2, whose synthesis in run r2 gave 96,134 cells (95,894 logic cells and 15,529 registers) and
 whose routed layout in run r2 held 111,470 placed cells. Release 1.1 keeps the outline sized from that netlist
 (:doc:`floorplan`, section "Outline"), with its pins and bumps, because four copies abut the crossbar and the die goal leaves

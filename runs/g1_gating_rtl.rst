@@ -6,6 +6,11 @@ gating"). Before any layout we checked that the gated units still do what the re
 carry across their byte wraps, and that sign-off's function checks pass with the release 1.0 testbench unchanged. Every
 figure below is from runs on the RTL of 3bd7db1, with the checks as committed in 63df565 and 77dc45b.
 
+Sign-off's rtl check then stopped on that RTL: the counter bytes, clocked by four gates, formed an array written on several
+clocks, which its reader leaves as an unmapped memory. Commit 66a81e0 packs them into one vector, after which the rtl check
+passes 6 of 6, the counters' proof against release 1.0 is equal, the twelve runs with the gate-open assertions pass and the
+counter wrap bench passes (70,000 orders, 68,924 accepted). Synthesis gives the same 95,938 cells and 23,330.4 um2.
+
 Gate equivalence
 ----------------
 
