@@ -175,7 +175,7 @@ the README.
      - Each enable is the OR of the write selects that the state logic uses, so a mutant of a select changes state as well.
        A mutant confined to a gate's final OR meets an assertion in a new file that the gate opens only in a cycle in which
        one of its registers is written or reset. A mutant that still survives is listed.
-     - the mutants stage of sign-off on the 1.1 RTL, run g1: 25 of 30 with the release 1.0 bench alone, 27 of 30 with the
-       port-level runs of ``verif/ksg_extra_tb.sv``. The gate-open assertions (``verif/ksg_gate_checks.sv``, ``make
+     - the mutants stage of sign-off on the frozen 1.1 RTL, run g2: 26 of 30 with the release 1.0 bench alone, 28 of 30 with
+       the port-level runs of ``verif/ksg_extra_tb.sv``. The gate-open assertions (``verif/ksg_gate_checks.sv``, ``make
        gate-checks``) can't join sign-off's bench, which may not reach inside the design. Survivor 15, a gate held open,
-       changes no register, as the hold proof of ``make gate-proofs`` shows.
+       changes no register: sign-off proves it equivalent, and so does the hold proof of ``make gate-proofs``.

@@ -1,5 +1,5 @@
-Run g1: the gated RTL of release 1.1 before layout
-===================================================
+Runs g1 and g2: the gated RTL of release 1.1 before layout
+==========================================================
 
 Release 1.1 puts 176 clock gates in front of 11,046 register bits (commit 3bd7db1, doc/specification.rst, section "Clock
 gating"). Before any layout we checked that the gated units still do what the release 1.0 units did, that the counters
@@ -121,7 +121,31 @@ the fail bits of the eight banks and the account table. Survivor 15 holds one ba
 ``completion_end`` act during initialization. Neither changes a register, as the proofs of doc/verification.rst (section
 "Clock gating checks") show.
 
-Sign-off counts an extra bench in a normal run but not at a release, so a release run of this RTL reads 25 of 30 and fails the
-mutants check. The testbench is locked for this release, so that stays open.
+Sign-off counts an extra bench in a normal run but not at a release, so a release run of this RTL would read 25 of 30 and fail
+the mutants check.
 
-Not run here: the bench on netlists (gatesim), which comes with the layout runs.
+Run g2: the frozen RTL
+----------------------
+
+The same sign-off stages on commit 66a81e0, whose counter bytes are packed, passed lock, design, bench,
+coverage (lines 99.8%, branches 99.8%) and mutants. With the memory gone, sign-off's prover reads the whole design and tries
+each survivor for equivalence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - benches counted
+     - all modules (bar 26 of 30)
+     - control (bar 14 of 20)
+   * - release 1.0 testbench alone, as at a release
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+   * - with the extra bench
+     - 28 of 30, survivor 15 proved equivalent
+     - 19 of 20, two proved equivalent, one set aside and redrawn
+
+The survivors are 9 (as in release 1.0) and 21 in the draw over all modules, and 105 in control, an inverted bit 7 of byte 3 of
+counter 9 at its adder, which only 2^31 events reach. The packed vector renamed the counters' registers, so the control draw
+holds other mutants than in run g1 under numbers 104 to 108. ``gatesim`` of sign-off passed 24 of 24 on the synthesized
+netlist of this RTL and on the routed netlist of run l8's trial g (556 s).
+
