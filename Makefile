@@ -74,8 +74,9 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/repair.odb flow/grt.tcl
 	$(call layout,grt)
 
 route: $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb flow/route.tcl
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb flow/route.tcl flow/eco.tcl
 	$(call layout,route)
+	$(call layout,eco)
 
 final: $(FLOW_DIR)/final.spef
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/route.odb flow/final.tcl $(SDC_FILES)
@@ -245,7 +246,9 @@ test-own-checks:
 	done; exit $$status
 
 picture: place
-	PICTURE_STAGE=place PICTURE_WIDTH=1100 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	PICTURE_STAGE=place PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+# The viewer leaves out cells under a few pixels, so the placed picture is drawn large and scaled down
+	convert runs/$(TOP)_place.png -resize 600x runs/$(TOP)_place.png
 
 picture-route: route
 	PICTURE_STAGE=route PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_route.log; exit 1; }

@@ -30,4 +30,4 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 global_connect
 
-write_stage route
+write_stage detail
