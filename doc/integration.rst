@@ -204,6 +204,13 @@ period before and after the change. A delayed shift edge still in a line would o
 ``scan_en``, whose buffer tree sign-off does not time, needed up to 2.41 ns at SS to reach every scan flop on the layout of run
 r4. The full protocol and its margins are in :doc:`ring_and_test`, section "Scan protocol".
 
+Release 1.1 has 176 clock gates (:doc:`specification`, section "Clock gating"), each an ``ICGx1`` whose test enable is
+``scan_en``. In shift every gate passes the clock, so the chains, their lengths and the shift power are those of release 1.0,
+and the flops behind a gate belong to their group's chains like any other. In capture the functional enables decide, so a
+pattern captures into a gated flop only if its gate's enable is 1 in that cycle, and ATPG must model the gates (an
+integrated clock gate with its latch). The gates' test enables hang on the ``scan_en`` tree with the scan flops' SE pins,
+15,624 pins in all, and the own check of the group offsets times them against the protocol's next edge.
+
 Memory BIST
 -----------
 
