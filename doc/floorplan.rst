@@ -261,16 +261,30 @@ it. A macro clock pin loads 25 fF, and connected to the leaf itself it had raise
 (run r5), against sign-off's 60 ps.
 The delay lines and clock muxes are kept from every repair, because the shift stagger rests on their delays.
 
+In release 1.1 the 176 clock gates' output nets get their trees first, and the six roots after them, so that each group tree
+sees the delay of every gated branch and balances it with the group's ungated flops. The builder gives each gated branch a
+buffer and BUFx12f leaves of about ten flops each. Those leaves switch only when their gate opens, and cutting them down to
+the size of their loads lengthened the branches and cost 13 ps of setup at global route (run l8), so they stay. The tree
+buffers of the roots range from BUFx4 to BUFx12f. With BUFx2 and BUFx3 allowed as well, the builder put them into the trunks
+and spread each group's flops by up to 94 ps at SS. A gate's clock pin sees the edge a gated branch (about 60 to 200 ps)
+before the flops behind it, so the enable paths of the bank gates are the closest paths of the block.
+
 The ring root's tree is built on its own and is not balanced against group 3's, although both take group 3's delay line in
 shift. On the layout of run r4 this put the ring's flops 70 ps (SS) and 36 ps (FF) ahead of group 3's earliest flop. Buffering
 the ring root up to group 3's latency was measured and not taken, because it saved about 95 hold buffers and made no failing
 check pass (run record *Group 3's clock spread in shift and the ring-node root*).
 
 Repair after the tree reads the constraints of all four modes, each at SS and FF, so hold buffers for the shift stagger and
-setup repair of the functional paths are judged together. Global and detailed route keep signal wires on M2 to M7, and the
+setup repair of the functional paths are judged together. It aims at 45 ps of setup after the tree and 40 ps at global route,
+and the hold repair at global route aims at 17 ps at FF without giving up that setup, because detailed routing took 5 to 8 ps
+of FF hold in run l8. Global and detailed route keep signal wires on M2 to M7, and the
 detailed route follows the fill. With M1 open to it, the router had joined pairs of pin vias by short M1 jumpers beside the
-pins' centre lines, which widened M1 over the cells' V0 cuts (rule V0.M1.AUX.3, runs r2 and r4). The final stage extracts the
-routed design and writes each mode's slack at SS and FF.
+pins' centre lines, which widened M1 over the cells' V0 cuts (rule V0.M1.AUX.3, runs r2 and r4). An ECO stage then extracts the
+routed design, times every mode at SS and FF, and swaps the regular-threshold cells on paths with less than 60 ps of setup
+to their low-threshold twins. A twin has the same layout but for its implant, so no cell moves and no wire changes, and a
+swap that would take FF hold under 10 ps is taken back. Detailed routing had moved setup by up to 14 ps against the global
+route on the gates' enable paths, and 114 swaps took the clean layout of commit 8a76bef from +35.4 to +60.2 ps. The final
+stage extracts the routed design and writes each mode's slack at SS and FF.
 
 Checks
 ------
