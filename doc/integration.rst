@@ -125,6 +125,11 @@ together. A clock mux may change its select only while both of its clocks are lo
 ``core_clk``, ``ring_clk`` and ``scan_clk`` are all low. Shift leaves arbitrary state in every flop, so a core and a ring reset
 must follow a return to functional mode.
 
+In release 1.1 the ``core_clk`` trees reach the register clock pins of the four groups between 337 and 466 ps after the pin at
+SS (84 to 94 ps of skew within a group) and between 184 and 254 ps at FF (46 to 49 ps), 400 ps on average at SS (run r9).
+176 of the tree's branches run through clock gates, whose clock pins see the edge 60 to 200 ps before the flops behind them.
+The Liberty views carry these latencies in their arcs, so the top balances its own tree to the block's clock pin alone.
+
 Resets
 ------
 
@@ -187,9 +192,15 @@ checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 
 bump centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in
 ``signoff/bumps.toml``, which ``make bumps`` regenerates from the floorplan. The specification allows a static drop of 3% of the
 supply at 1.25 times each workload's power, which is 2.4% at the measured power, the figure that sign-off checks. The estimate
-in :doc:`floorplan` (section "Power grid") was about 1.4%. Run r7 measured the block at 54.4 mW in the functional peak and
-22.7 mW in shift, at SS, and the static drop at 1.44% (VDD) and 2.16% (VSS) in the peak and 0.68% and 0.64% in shift. These figures
-rest on the stated macro powers.
+in :doc:`floorplan` (section "Power grid") was about 1.4%. Release 1.1, with its clock gates, measured 40.2 mW in the
+functional peak and 13.2 mW in shift (run r9), and a static drop of 1.33% (VDD) and 2.00% (VSS) in the peak and 0.45% and 0.53%
+in shift. Release 1.0 measured 54.4 mW and 22.7 mW (run r7). These figures rest on the stated macro powers. A chip with four
+copies should budget about 161 mW for them in the functional peak.
+
+In the functional peak the registers draw 4.7 mW, the clock trees 3.8 mW, the combinational cells 2.3 mW and the 176 gates
+0.06 mW (run r9, ``scripts/power_classes.py``). A workload whose orders spread over more of the live-order table opens more of
+the bank gates, so the peak figure holds for the specification's workload and can be higher under traffic that touches many
+row groups in every cycle.
 
 Scan
 ----
