@@ -6,7 +6,8 @@ slack at the corner named. Layout figures before the clock tree use ideal clocks
 macros (11,091 um2). For s2, s3 and p2 it is the reported design area less the macros. A dash is a figure that the run did not
 reach. A figure marked (flow) comes from the flow's own final reports, which time the flow's extraction, and its cell area
 includes the 5,495 tap cells (160 um2). Sign-off extracts and times the layout itself and counts no tap cell, so on one routed
-DEF the two differ, as l5 and r5 or l7 and r7 show. The timing difference was not traced to its cause.
+DEF the two differ, as l5 and r5 or l7 and r7 show. Run r9 traced the timing difference to the flow's extraction, which
+reads the wires heavier than sign-off's; the two timers agree within 0.2 ps on the same parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,47 @@ DEF the two differ, as l5 and r5 or l7 and r7 show. The timing difference was no
      - 14,823
      - SIGNOFF PASS (29 passed), IR 0.68% (VDD), 22.7 mW, own checks 8 of 8, BIST on the routed netlist passes; see
        r8_release.rst
+   * - g1
+     - 3bd7db1
+     - RTL checks of release 1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - gate equivalence 16 of 16 units, gate-open assertions 12 of 12 runs, counter wrap pass; mutants 25 of 30 with the
+       release 1.0 testbench alone, 27 of 30 with the extra bench; see g1_g2_gating_rtl.rst
+   * - g2
+     - 66a81e0
+     - RTL checks of release 1.1, frozen RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl check 6 of 6 with the counter bytes packed; mutants 28 of 30 (26 with the testbench alone), 19 of 20 in control;
+       see g1_g2_gating_rtl.rst
+   * - l8
+     - ec69add to 0f77f58
+     - GDS, flow only, eight trials of the gated trees and margins
+     - +59.2 (flow, trial h)
+     - 0
+     - +8.5 (FF, flow)
+     - 0
+     - \-
+     - \-
+     - trials from one placement, 54.06% starting utilization; 40.4 mW in sign-off's power check of trial g; group offsets
+       344.0 ps at FF (own check); see l8_gated_tree.rst
+   * - r9
+     - f92b5cb
+     - GDS, whole sign-off (peak) from a clean checkout
+     - +70.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 15,343
+     - release 1.1; 40.2 mW, IR 2.00% (VSS), 113,047 placed cells, ECO of 114 threshold swaps,
+       SIGNOFF PASS (27 passed); the shift workload's run had not ended when recorded; see r9_signoff.rst

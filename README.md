@@ -5,52 +5,60 @@ BISHA-KSG is the kill-switch and cancel-on-disconnect engine of a broker pre-tra
 symbol and session in a fixed five-cycle pipeline, keeps the accepted orders in a 2,048-entry live-order table, and turns every
 acknowledged kill into exactly one cancel for each live order under the killed node, on four credit-paced exchange ports.
 
-![routed layout](runs/bisha_ksg_route.png)
+| placed | routed |
+|---|---|
+| ![placed layout](runs/bisha_ksg_place.png) | ![routed layout](runs/bisha_ksg_route.png) |
 
-The routed layout of runs r7 and r8 (the same routed DEF).
+The placed and routed layout of run r9 (release 1.1, commit f92b5cb).
 
-The block is **signed off and released**. Release 1.0 is commit 4fd3855: `make release` on a clean checkout of it (run r8)
-gives `SIGNOFF PASS` under sign-off's release bars in the functional peak and in the shift workload, and the own checks pass
-8 of 8. `make signoff` on a clean checkout of commit 60a8491 (run r7), whose design inputs 4fd3855 leaves unchanged, gives
-`SIGNOFF PASS` in both workloads too.
+**Release 1.1** puts 176 clock gates in front of the registers that hold in the functional peak and sizes the clock trees to
+their loads. Its target is at most 42.0 mW in the functional peak, with every target of release 1.0 kept. `make signoff` on a
+clean checkout of commit f92b5cb (run r9) gives `SIGNOFF PASS` in the functional peak at 40.2 mW, with setup at +70.4 ps
+and hold at +10.2 ps. The own checks pass 8 of 8 on its layout. The shift workload's whole run and `make release` are still to come,
+so release 1.1 is not yet released (section "What is closed and what is open").
+
+**Release 1.0** is commit 4fd3855, signed off and released (runs r7 and r8, section "Release 1.0" below).
 
 ## Targets and measured results
 
-Figures are from run r7 (`make signoff` on a clean checkout of commit 60a8491) in the functional peak and shift workloads,
-and from its own checks, unless the run column names another. Runs l7 (the flow alone) and r8 (the release runs on commit
-4fd3855) have the same routed DEF, netlist and Liberty views (same checksums), and r8 measured the same figures. runs/ has the
-table of runs and a record of each, and `runs/signoff.csv` holds the figures that r7 recorded.
+Figures of release 1.1 are from run r9 (`make signoff` on a clean checkout of commit f92b5cb, functional peak) and its
+records, unless the run column names another. Release 1.0's are from run r7. runs/ has the table of runs and a record of each.
+`runs/signoff.csv` holds the peak figures that r9 recorded, and its shift rows are still those that r7 recorded for
+release 1.0.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| setup in four modes at SS | 0 ps, 30 ps uncertainty, 5% OCV | +56.1 ps worst (func and bist) | r7 | met |
-| hold in four modes at SS and FF | 0 ps, 8 ps uncertainty | +7.9 ps worst (FF) | r7 | met |
-| input budgets (order and kill 390 ps, retire 485 ps, ring 1.6 ns) | the specification's | all ports pass, skew at port registers 25.6 ps at most (limit 48.5) | r7 | met |
-| output budgets (verdict 435 ps, cancels 485 ps, ring 1.6 ns) | the specification's | all ports pass, worst output setup slack +96.2 ps at SS | r7 | met |
-| clock-pin slew at the typical corner | 60 ps | 27.9 ps, no pin over | r7 | met |
-| verdict latency | at most 7 cycles | 5 cycles | r7 bench | met |
-| kill sweep efficiency | at least 0.70 | 0.967 (7.55 kills per 1,000 cycles, `KILL_SLOTS` 2) | r7 | met |
-| static IR drop per rail, functional peak | 2.4% at measured power | VDD 1.44%, VSS 2.16% (54.4 mW) | r7 | met |
-| static IR drop per rail, shift | 2.4% at measured power | VDD 0.68%, VSS 0.64% (22.7 mW) | r7 | met |
-| SLVT share | at most 35% | 0.00% | r7, own check | met |
-| starting utilization | 54% | 54.00% | r7, own check | met |
-| outline | at most 46,600 um2, aspect 1.58 to 1.62 | 46,598 um2, 1.590 (272.21 x 171.18 um) | r7 | met |
-| shift-group edges apart at their flops | at least 300 ps | 355.4 ps at FF, 682.8 ps at SS (smallest) | r7, own check | met |
-| scan shift through every chain, dead cycles (DR-7) | no bit lost | 16 of 16 chains at SS and FF | r7, own check | met |
-| no unknown control output after reset | 0 | 0 of 5,566 values, RTL and final netlist | r7, own check | met |
-| bench on the synthesized and final netlists, BIST included | passes | 12 of 12 runs | r7 | met |
-| BIST on the final netlist | passes | 2,819 core cycles, pass | r8 (same netlist as r7) | met |
-| Liberty views against flat timing | a few ps a port group | within 0.8 ps in every port group at SS and FF | r8 (same views as r7) | met |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | r7 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | r7 | met |
-| routing, DRC, LVS | clean | 0 router faults, 0 DRC markers in 101 sampled windows, LVS clean | r7 | met |
-| cell count | estimated 50,000 | 96,134 synthesized, 109,173 placed | r7 | about twice the estimate |
+| target | limit | release 1.1 | run | release 1.0 (r7) | state |
+|---|---|---|---|---|---|
+| power, functional peak | at most 42.0 mW (goal of release 1.1) | 40.2 mW (macros 29.4 at their stated power) | r9 | 54.4 mW | met |
+| power, shift workload | none | 13.2 mW | r9, power only | 22.7 mW | |
+| setup in four modes at SS | 0 ps, and release 1.0's +56.1 ps kept | +70.4 ps (func and bist) | r9 | +56.1 ps | met |
+| hold in four modes at SS and FF | 0 ps, and release 1.0's +7.9 ps kept | +10.2 ps (FF) | r9 | +7.9 ps | met |
+| port budgets | the specification's | all pass, skew at port registers 29.2 ps at most (limit 48.5) | r9 | 25.6 ps | met |
+| clock-pin slew at the typical corner | 60 ps | 36.0 ps, no pin over | r9 | 27.9 ps | met |
+| static IR drop per rail, functional peak | 2.4% at measured power | VDD 1.33%, VSS 2.00% | r9 | 1.44%, 2.16% | met |
+| static IR drop per rail, shift | 2.4% at measured power | VDD 0.45%, VSS 0.53% | r9, power and IR only | 0.68%, 0.64% | met |
+| verdict latency | at most 7 cycles | 5 cycles | r9 bench | 5 | met |
+| kill sweep efficiency | at least 0.70 | 0.967 (7.55 kills per 1,000 cycles, `KILL_SLOTS` 2) | r9 | 0.967 | met |
+| starting utilization | 54% within half a point | 54.06% | r9, own check | 54.00% | met |
+| outline, pins and bumps | those of release 1.0 | unchanged, 46,598 um2 | r9 | 46,598 um2 | met |
+| shift-group edges apart at their flops | at least 300 ps | 329.5 ps at FF, 646.7 ps at SS (smallest) | r9, own check | 355.4 ps | met |
+| scan shift through every chain, dead cycles (DR-7) | no bit lost | 16 of 16 chains at SS and FF | r9, own check | 16 of 16 | met |
+| no unknown control output after reset | 0 | 0 of 5,566 values, RTL and final netlist | r9, own check | 0 | met |
+| SLVT share | at most 35% | 0.00% | r9, own check | 0.00% | met |
+| bench on the synthesized and final netlists | passes | 12 of 12 runs, from three random starts and all ones | r9 | 12 of 12 | met |
+| BIST on the final netlist | passes | 2,819 core cycles | r9 | 2,819 | met |
+| Liberty views against flat timing | a few ps a port group | within 1.2 ps at SS and FF | r9 | 0.8 ps | met |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | r9 | 99.8%, 99.8% | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (26 with the release 1.0 testbench alone), 19 of 20 (17) | r9 | 28 of 30, 20 of 20 | met |
+| equivalence of each gated unit with release 1.0 | equal | 16 of 16 units | g1 | | met |
+| routing, DRC, LVS | clean | 0 router faults, DRC and LVS pass | r9 | clean | met |
+| cell count | estimated 50,000 | 95,938 synthesized, 113,047 placed | r9 | 96,134, 109,173 | about twice the estimate |
 
 ## RTL freeze
 
-The RTL is frozen as of commit 7a71aa2, the last that changed it, and the outline was fixed with it (doc/floorplan.rst,
-section Outline). Synthesis of the frozen RTL gives 96,134 cells, 15,529 of them registers, and the routed layout of run r7
-has 109,173 placed cells. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL of release 1.1 is frozen as of commit 66a81e0. It adds the 176 clock gates (doc/specification.rst, section "Clock
+gating") to release 1.0's RTL, which was frozen as of commit 7a71aa2, and keeps release 1.0's outline, pins and bumps
+(doc/floorplan.rst, section Outline). Synthesis of the frozen RTL gives 95,938 cells, 15,529 of them registers, and the routed
+layout of run r9 has 113,047 placed cells. Later RTL changes need a reason from a report, a review or a failing test.
 
 The design is about twice its estimated 50,000 instances. `KILL_SLOTS` is 2, the allowed value that comes nearest the
 estimate. In run s3, on the RTL of commit d22ed19, synthesis gave 94,585, 96,557 and 97,030 cells at 2, 4 and 8
@@ -58,11 +66,23 @@ estimate. In run s3, on the RTL of commit d22ed19, synthesis gave 94,585, 96,557
 2,048 handles, with the accept port, four retire ports, the sweep match and four emitters updating them in one cycle, cost
 about 70,000 cells in the live-order table alone, and no allowed value of the parameter moves that.
 
+## Release 1.1
+
+Release 1.1 gates the registers that hold in the functional peak: the handle states of the eight live-order banks, one gate
+per 16 rows, the desk, firm and session flags, one gate per 32, and register groups of the counters, kill manager, cancel
+ports and BIST controller. Every gate is an `ICGx1` with its test enable on `scan_en`, and every register under a shared gate
+keeps its own write select. The clock trees are built through the gates, from BUFx4 up, and an ECO stage after routing
+swaps cells on the late paths to low threshold. Its checks before layout (runs g1 and g2): each gated unit equals its release
+1.0 RTL with the gates folded into load enables (`make gate-equiv`), gate-open assertions bound into all twelve testbench runs
+(`make gate-checks`), a counter wrap bench of 70,000 orders (`make counter-wrap`), proofs behind the surviving mutants
+(`make gate-proofs`), and a port-level extra bench (`verif/ksg_extra_tb.sv`). The release 1.0 testbench in `tb/` is
+unchanged.
+
 ## Release 1.0
 
-Release 1.0 is commit 4fd3855. A clean checkout of it with an empty `build/` ran `make release` (run r8): the
-flow to the hand-off views, then `signoff run signoff/bisha_ksg.toml --release` in the functional peak and in the shift
-workload, then `make own-checks`.
+Release 1.0 is commit 4fd3855. To build it, check it out (`git checkout 4fd3855`) in a clean clone with an empty `build/`
+and run `make release`, which repeats run r8: the flow to the hand-off views, then
+`signoff run signoff/bisha_ksg.toml --release` in the functional peak and in the shift workload, then `make own-checks`.
 
 | step | result |
 |---|---|
@@ -73,23 +93,31 @@ workload, then `make own-checks`.
 | BIST on the routed netlist (`make bist-netlist`) | passes, 2,819 core cycles |
 
 The record is runs/r8_release.rst. The hand-off views are built by `make views` into `build/flow/views/`, and
-doc/integration.rst describes them for chip integration. Commits after 4fd3855 change only documents and run records.
+doc/integration.rst describes them for chip integration.
 
 ## What is closed and what is open
 
-Closed: the specification, the Murphi models, the full RTL (frozen), the self-checking testbench, coverage and mutants,
-constraints for the four modes, the flow from synthesis to GDS, the hand-off views with their checks (the pin order, the group
-offsets, the Liberty views against flat timing and BIST on the final netlist), and, in run r7, the whole sign-off in both
-power workloads: timing in every mode at SS, TT and FF, port budgets, clocks, IR, routing, DRC, LVS and the own checks.
-`signoff/pending` is empty, and the release runs pass (run r8).
+Closed for release 1.1: the RTL with its gates (frozen), the gating checks (equivalence, gate-open assertions, counter wrap,
+proofs), the specification of the gates, review rows DR-11 to DR-15, the flow with the gated trees and the ECO stage, and run
+r9's whole sign-off in the functional peak (`SIGNOFF PASS`, 27 passed): timing in every mode at SS, TT and FF, port budgets,
+clocks, IR, power (40.2 mW against the goal of 42.0), routing, DRC, LVS, equivalence, gate-level simulation, coverage and
+mutants. BIST on the routed netlist, the Liberty views against flat timing and the own checks (8 of 8, run by hand) pass on
+r9's layout. `signoff/pending` is empty.
 
-Open: no sign-off item. Commits after 4fd3855 change only documents and run records.
+Open:
 
-Known weaknesses: two of 30 mutants survive (the group 1 bypass select, which only a simulation with cell delays could show,
-and a decode that no reachable state uses). Hold at FF has 7.9 ps of margin. The Liberty views read the hold slack of
-`tap_tms` 5.7 ps lower than flat timing at SS (the pessimistic side, while its port group agrees within 0.2 ps). The DRC deck
-samples 101 of the die's 504 windows. Figures that rest on the macros' typical-only timing views and on the stated macro
-powers are estimates.
+- The shift workload's whole sign-off run of r9's layout. Its power and IR checks alone pass (13.2 mW, 0.53% at most).
+- `make release` on a clean checkout of release 1.1's commit, and `runs/signoff.csv` recorded in both workloads by one
+  `make signoff` (its shift rows are still release 1.0's).
+
+Known weaknesses: sign-off's shift-mode audit of the constraints took about 93 of its 120 minutes on the gated layout (70 on
+release 1.0's). With the release 1.0 testbench alone, which is what counts at a release, the mutants check catches 26 of 30,
+exactly its bar. Survivors 9 (the group 1 bypass select) and 21 (a completion end during initialization) can't be seen at the
+ports; proofs answer 21 and the bank gate held open. In eight gates (the kill manager's queue, record and account-write
+gates, the counters' account gate and the four slot gates of the cancel ports) the reset term of the enable drives no
+register, so a mutant that drops it changes nothing. The Liberty views read the hold slack of `tap_tms` lower than flat timing at SS in
+release 1.0 (not re-read for 1.1). The DRC deck samples 101 of the die's 504 windows. Figures that rest on the macros'
+typical-only timing views and on the stated macro powers are estimates.
 
 ## Using the repository
 
@@ -103,8 +131,11 @@ powers are estimates.
 | `make test-own-checks`, `make test-views`, `make test-check-floorplan` | the own checks and the view checks on bad inputs |
 | `make signoff-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make ci-flow`, `make equivalence`, `make early`, `make check-floorplan` | the flow through placement in every mode, its equivalence with the RTL, the early sign-off and the floorplan and chain checks |
+| `make gate-equiv`, `make gate-checks`, `make counter-wrap`, `make gate-proofs` | release 1.1's gating checks: each gated unit against release 1.0, the gate-open assertions in all twelve testbench runs, the counter wrap bench and the proofs behind the surviving mutants; `make test-gate-equiv`, `make test-gate-checks`, `make test-counter-wrap` and `make test-gate-proofs` run them on bad inputs |
+| `make picture`, `make picture-route` | the placed and routed pictures in `runs/` |
 | `make model` | the Murphi models of the kill and cancel protocol (needs the Debian package rumur, outside CI) |
 
-`.ci/run` is what CI runs. The tools the project needs are the installed `signoff` command, OpenROAD, Verilator, KLayout and
+`.ci/run` is what CI runs. The tools the project needs are the installed `signoff` command, OpenROAD, Verilator, KLayout,
+Yosys with sby and yices (the gate proofs), ImageMagick's `convert` (the placed picture) and
 the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which
 tool runs each step. The documents are in `doc/` (start at doc/index.rst), and the runs and their records in `runs/`.
