@@ -7,8 +7,11 @@ design = "design.json"
 # input port recomputes the group clocks generated behind the delay lines, about
 # 4.5 s a port against 0.6 s in func mode. A copy of that session on the routed
 # layout took 33 min for each of its two port surveys, about 70 min in all on one
-# thread, over the 60-min time-out; twice the time-outs cover it with margin.
-patience = 2
+# thread, over the 60-min time-out. On the gated layout of release 1.1 the audit
+# took about 93 min (the clocks group ended 134 min into the peak run of r9),
+# over three quarters of the 120 min that twice the time-outs gave; three times
+# the time-outs leave it about half again.
+patience = 3
 
 [vars]
 workload = "peak"
