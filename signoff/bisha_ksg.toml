@@ -8,10 +8,10 @@ design = "design.json"
 # 4.5 s a port against 0.6 s in func mode. A copy of that session on the routed
 # layout took 33 min for each of its two port surveys, about 70 min in all on one
 # thread, over the 60-min time-out. On the gated layout of release 1.1 the same
-# session took about 93 min in the peak run of r9 and 128 min (04:14 to 06:22
-# UTC) in the peak run of r10, on the same routed layout: over the 120 min of
-# twice the time-outs once, and 71% of the 180 min of three times. Four times
-# the time-outs leave 240 min, almost twice the longest time seen.
+# session took 96 min in the peak run of r9 and 128 min in the peak run of r10,
+# on the same routed layout (times of its command and log files): over the 120
+# min of twice the time-outs once, and 71% of the 180 min of three times. Four
+# times the time-outs leave 240 min, almost twice the longest time seen.
 patience = 4
 
 [vars]
