@@ -17,11 +17,12 @@ design 132, lvs 464, grid 807, equiv 859, crossings 874, rtl 1,264, power 2,032,
 2,292, electrical 2,293, slack 2,299, corners 2,299, macros 2,400, ir 2,408, bench 2,580, gatesim 3,247, drc 4,451, mutants
 4,994, and constrained, exceptions, clocks and sdc at 8,042.
 
-The last four wait for the shift-mode audit of the constraints at SS, which times every port twice in a session of its own on
-one thread. It took about 93 minutes here, against about 70 on release 1.0's layout (runs/a1_shift_audit.rst), since the
-search from each port recomputes the group clocks behind the delay lines, which now reach 11,000 more flops through the 176
-gates. That is about three quarters of the two hours that ``patience = 2`` gives it. ``--record`` wrote the peak figures to
-``runs/signoff.csv``, whose shift rows are still release 1.0's until the shift workload's run is recorded.
+The last four wait for the shift-mode audit of the constraints at SS, which times every port twice in a session of its own
+on one thread. It took 96 minutes here (00:58 to 02:34 UTC, the times of its command and log files), against about 70 on
+release 1.0's layout (runs/a1_shift_audit.rst), since the search from each port recomputes the group clocks behind the delay
+lines, which now reach 11,000 more flops through the 176 gates. That is four fifths of the two hours that ``patience = 2``
+gives it. ``--record`` wrote the peak figures to ``runs/signoff.csv``, whose shift rows are still release 1.0's until the
+shift workload's run is recorded.
 
 Shift workload: the power and IR checks alone (``signoff run signoff/bisha_ksg.toml -D workload=shift --only power,ir`` on
 r9's layout) passed, 13.23 mW, IR 0.45% (VDD) and 0.53% (VSS). The whole shift run is still to come.

@@ -318,3 +318,25 @@ reads the wires heavier than sign-off's; the two timers agree within 0.2 ps on t
      - 15,343
      - release 1.1; 40.2 mW, IR 2.00% (VSS), 113,047 placed cells, ECO of 114 threshold swaps,
        SIGNOFF PASS (27 passed); the shift workload's run had not ended when recorded; see r9_signoff.rst
+   * - r10
+     - 98e5926
+     - GDS, whole sign-off (peak) from a clean checkout
+     - +70.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 15,343
+     - release 1.1, the same routed DEF as r9; SIGNOFF PASS (28 passed, lock included), 40.2 mW, IR 2.00% (VSS); records
+       runs/signoff.csv; see r10_signoff.rst
+   * - r10
+     - 98e5926
+     - GDS, whole sign-off (shift) from a clean checkout
+     - +70.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 15,343
+     - SIGNOFF PASS (28 passed, lock included), 13.2 mW, IR 0.53% (VSS), own checks 8 of 8; records runs/signoff.csv;
+       see r10_signoff.rst

@@ -9,49 +9,50 @@ acknowledged kill into exactly one cancel for each live order under the killed n
 |---|---|
 | ![placed layout](runs/bisha_ksg_place.png) | ![routed layout](runs/bisha_ksg_route.png) |
 
-The placed and routed layout of run r9 (release 1.1, commit f92b5cb).
+The placed and routed layout of runs r9 and r10 (release 1.1, the same routed DEF from commits f92b5cb and 98e5926).
 
 **Release 1.1** puts 176 clock gates in front of the registers that hold in the functional peak and sizes the clock trees to
 their loads. Its target is at most 42.0 mW in the functional peak, with every target of release 1.0 kept. `make signoff` on a
-clean checkout of commit f92b5cb (run r9) gives `SIGNOFF PASS` in the functional peak at 40.2 mW, with setup at +70.4 ps
-and hold at +10.2 ps. The own checks pass 8 of 8 on its layout. The shift workload's whole run and `make release` are still to come,
-so release 1.1 is not yet released (section "What is closed and what is open").
+clean checkout of commit 98e5926 (run r10) gives `SIGNOFF PASS` in the functional peak at 40.2 mW and in the shift
+workload at 13.2 mW, with setup at +70.4 ps and hold at +10.2 ps, and the own checks pass 8 of 8. `make release` on the
+commit that holds r10's `runs/signoff.csv` is still to come, so release 1.1 is not yet released (section "What is closed and
+what is open").
 
 **Release 1.0** is commit 4fd3855, signed off and released (runs r7 and r8, section "Release 1.0" below).
 
 ## Targets and measured results
 
-Figures of release 1.1 are from run r9 (`make signoff` on a clean checkout of commit f92b5cb, functional peak) and its
-records, unless the run column names another. Release 1.0's are from run r7. runs/ has the table of runs and a record of each.
-`runs/signoff.csv` holds the peak figures that r9 recorded, and its shift rows are still those that r7 recorded for
-release 1.0.
+Figures of release 1.1 are from run r10 (`make signoff` on a clean checkout of commit 98e5926, both workloads, own checks)
+and its record, unless the run column names another. r10 built the same routed DEF as r9 (commit f92b5cb), whose record
+holds the power split and the trees. Release 1.0's are from run r7. runs/ has the table of runs and a record of each.
+`runs/signoff.csv` is the file that r10 recorded in both workloads.
 
 | target | limit | release 1.1 | run | release 1.0 (r7) | state |
 |---|---|---|---|---|---|
-| power, functional peak | at most 42.0 mW (goal of release 1.1) | 40.2 mW (macros 29.4 at their stated power) | r9 | 54.4 mW | met |
-| power, shift workload | none | 13.2 mW | r9, power only | 22.7 mW | |
-| setup in four modes at SS | 0 ps, and release 1.0's +56.1 ps kept | +70.4 ps (func and bist) | r9 | +56.1 ps | met |
-| hold in four modes at SS and FF | 0 ps, and release 1.0's +7.9 ps kept | +10.2 ps (FF) | r9 | +7.9 ps | met |
-| port budgets | the specification's | all pass, skew at port registers 29.2 ps at most (limit 48.5) | r9 | 25.6 ps | met |
-| clock-pin slew at the typical corner | 60 ps | 36.0 ps, no pin over | r9 | 27.9 ps | met |
-| static IR drop per rail, functional peak | 2.4% at measured power | VDD 1.33%, VSS 2.00% | r9 | 1.44%, 2.16% | met |
-| static IR drop per rail, shift | 2.4% at measured power | VDD 0.45%, VSS 0.53% | r9, power and IR only | 0.68%, 0.64% | met |
-| verdict latency | at most 7 cycles | 5 cycles | r9 bench | 5 | met |
-| kill sweep efficiency | at least 0.70 | 0.967 (7.55 kills per 1,000 cycles, `KILL_SLOTS` 2) | r9 | 0.967 | met |
-| starting utilization | 54% within half a point | 54.06% | r9, own check | 54.00% | met |
-| outline, pins and bumps | those of release 1.0 | unchanged, 46,598 um2 | r9 | 46,598 um2 | met |
-| shift-group edges apart at their flops | at least 300 ps | 329.5 ps at FF, 646.7 ps at SS (smallest) | r9, own check | 355.4 ps | met |
-| scan shift through every chain, dead cycles (DR-7) | no bit lost | 16 of 16 chains at SS and FF | r9, own check | 16 of 16 | met |
-| no unknown control output after reset | 0 | 0 of 5,566 values, RTL and final netlist | r9, own check | 0 | met |
-| SLVT share | at most 35% | 0.00% | r9, own check | 0.00% | met |
-| bench on the synthesized and final netlists | passes | 12 of 12 runs, from three random starts and all ones | r9 | 12 of 12 | met |
-| BIST on the final netlist | passes | 2,819 core cycles | r9 | 2,819 | met |
-| Liberty views against flat timing | a few ps a port group | within 1.2 ps at SS and FF | r9 | 0.8 ps | met |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | r9 | 99.8%, 99.8% | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (26 with the release 1.0 testbench alone), 19 of 20 (17) | r9 | 28 of 30, 20 of 20 | met |
+| power, functional peak | at most 42.0 mW (goal of release 1.1) | 40.2 mW (macros 29.4 at their stated power) | r10 | 54.4 mW | met |
+| power, shift workload | none | 13.2 mW | r10 | 22.7 mW | |
+| setup in four modes at SS | 0 ps, and release 1.0's +56.1 ps kept | +70.4 ps (func and bist) | r10 | +56.1 ps | met |
+| hold in four modes at SS and FF | 0 ps, and release 1.0's +7.9 ps kept | +10.2 ps (FF) | r10 | +7.9 ps | met |
+| port budgets | the specification's | all pass, skew at port registers 29.2 ps at most (limit 48.5) | r10 | 25.6 ps | met |
+| clock-pin slew at the typical corner | 60 ps | 36.0 ps, no pin over | r10 | 27.9 ps | met |
+| static IR drop per rail, functional peak | 2.4% at measured power | VDD 1.33%, VSS 2.00% | r10 | 1.44%, 2.16% | met |
+| static IR drop per rail, shift | 2.4% at measured power | VDD 0.45%, VSS 0.53% | r10 | 0.68%, 0.64% | met |
+| verdict latency | at most 7 cycles | 5 cycles | r10 bench | 5 | met |
+| kill sweep efficiency | at least 0.70 | 0.967 (7.55 kills per 1,000 cycles, `KILL_SLOTS` 2) | r10 | 0.967 | met |
+| starting utilization | 54% within half a point | 54.06% | r10, own check | 54.00% | met |
+| outline, pins and bumps | those of release 1.0 | unchanged, 46,598 um2 | r10 | 46,598 um2 | met |
+| shift-group edges apart at their flops | at least 300 ps | 329.5 ps at FF, 646.7 ps at SS (smallest) | r10, own check | 355.4 ps | met |
+| scan shift through every chain, dead cycles (DR-7) | no bit lost | 16 of 16 chains at SS and FF | r10, own check | 16 of 16 | met |
+| no unknown control output after reset | 0 | 0 of 5,566 values, RTL and final netlist | r10, own check | 0 | met |
+| SLVT share | at most 35% | 0.00% | r10, own check | 0.00% | met |
+| bench on the synthesized and final netlists | passes | 12 of 12 runs, from three random starts and all ones | r10 | 12 of 12 | met |
+| BIST on the final netlist | passes | 2,819 core cycles | r10 | 2,819 | met |
+| Liberty views against flat timing | a few ps a port group | within 1.2 ps at SS and FF | r10 | 0.8 ps | met |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | r10 | 99.8%, 99.8% | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (26 with the release 1.0 testbench alone), 19 of 20 (17) | r10 | 28 of 30, 20 of 20 | met |
 | equivalence of each gated unit with release 1.0 | equal | 16 of 16 units | g1 | | met |
-| routing, DRC, LVS | clean | 0 router faults, DRC and LVS pass | r9 | clean | met |
-| cell count | estimated 50,000 | 95,938 synthesized, 113,047 placed | r9 | 96,134, 109,173 | about twice the estimate |
+| routing, DRC, LVS | clean | 0 router faults, DRC and LVS pass | r10 | clean | met |
+| cell count | estimated 50,000 | 95,938 synthesized, 113,047 placed | r10 | 96,134, 109,173 | about twice the estimate |
 
 ## RTL freeze
 
@@ -99,25 +100,26 @@ doc/integration.rst describes them for chip integration.
 
 Closed for release 1.1: the RTL with its gates (frozen), the gating checks (equivalence, gate-open assertions, counter wrap,
 proofs), the specification of the gates, review rows DR-11 to DR-15, the flow with the gated trees and the ECO stage, and run
-r9's whole sign-off in the functional peak (`SIGNOFF PASS`, 27 passed): timing in every mode at SS, TT and FF, port budgets,
-clocks, IR, power (40.2 mW against the goal of 42.0), routing, DRC, LVS, equivalence, gate-level simulation, coverage and
-mutants. BIST on the routed netlist, the Liberty views against flat timing and the own checks (8 of 8, run by hand) pass on
-r9's layout. `signoff/pending` is empty.
+r10's `make signoff` on a clean checkout in both workloads (`SIGNOFF PASS`, 28 passed each, the lock compared): timing in
+every mode at SS, TT and FF, port budgets, clocks, IR, power (40.2 mW against the goal of 42.0 in the peak, 13.2 mW in
+shift), routing, DRC, LVS, equivalence, gate-level simulation, coverage and mutants, then the own checks, 8 of 8.
+`runs/signoff.csv` is r10's. BIST on the routed netlist and the Liberty views against flat timing pass on r10's layout.
+`signoff/pending` is empty.
 
 Open:
 
-- The shift workload's whole sign-off run of r9's layout. Its power and IR checks alone pass (13.2 mW, 0.53% at most).
-- `make release` on a clean checkout of release 1.1's commit, and `runs/signoff.csv` recorded in both workloads by one
-  `make signoff` (its shift rows are still release 1.0's).
+- `make release` on a clean checkout of the commit that holds r10's `runs/signoff.csv`: the same two runs under the release
+  bars, where the figures must agree with that file, then the own checks. It takes about six hours at the audit times of
+  r10.
 
-Known weaknesses: sign-off's shift-mode audit of the constraints took about 93 of its 120 minutes on the gated layout (70 on
-release 1.0's). With the release 1.0 testbench alone, which is what counts at a release, the mutants check catches 26 of 30,
-exactly its bar. Survivors 9 (the group 1 bypass select) and 21 (a completion end during initialization) can't be seen at the
-ports; proofs answer 21 and the bank gate held open. In eight gates (the kill manager's queue, record and account-write
-gates, the counters' account gate and the four slot gates of the cancel ports) the reset term of the enable drives no
-register, so a mutant that drops it changes nothing. The Liberty views read the hold slack of `tap_tms` lower than flat timing at SS in
-release 1.0 (not re-read for 1.1). The DRC deck samples 101 of the die's 504 windows. Figures that rest on the macros'
-typical-only timing views and on the stated macro powers are estimates.
+Known weaknesses: sign-off's shift-mode audit of the constraints took 96 minutes in r9 and 128 minutes in r10 on the same
+layout (70 on release 1.0's); `patience = 4` gives it 240. With the release 1.0 testbench alone, which is what counts at a
+release, the mutants check catches 26 of 30, exactly its bar. Survivors 9 (the group 1 bypass select) and 21 (a completion
+end during initialization) can't be seen at the ports; proofs answer 21 and the bank gate held open. In eight gates (the kill
+manager's queue, record and account-write gates, the counters' account gate and the four slot gates of the cancel ports) the
+reset term of the enable drives no register, so a mutant that drops it changes nothing. The Liberty views read the hold slack
+of `tap_tms` lower than flat timing at SS in release 1.0 (not re-read for 1.1). The DRC deck samples 101 of the die's 504
+windows. Figures that rest on the macros' typical-only timing views and on the stated macro powers are estimates.
 
 ## Using the repository
 
