@@ -192,10 +192,10 @@ checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 
 bump centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in
 ``signoff/bumps.toml``, which ``make bumps`` regenerates from the floorplan. The specification allows a static drop of 3% of the
 supply at 1.25 times each workload's power, which is 2.4% at the measured power, the figure that sign-off checks. The estimate
-in :doc:`floorplan` (section "Power grid") was about 1.4%. Release 1.1, with its clock gates, measured 40.2 mW in the
-functional peak and 13.2 mW in shift (runs r9 and r10, one layout), and a static drop of 1.33% (VDD) and 2.00% (VSS) in the peak and 0.45% and 0.53%
-in shift. Release 1.0 measured 54.4 mW and 22.7 mW (run r7). These figures rest on the stated macro powers. A chip with four
-copies should budget about 161 mW for them in the functional peak.
+in :doc:`floorplan` (section "Power grid") was about 1.4%. Release 1.1, with its clock gates, measured 40.2 mW in the functional
+peak and 13.2 mW in shift (runs r9 and r10, one layout), and a static drop of 1.33% (VDD) and 2.00% (VSS) in the peak and 0.45%
+and 0.53% in shift. Release 1.0 measured 54.4 mW and 22.7 mW (run r7). These figures rest on the stated macro powers. A chip
+with four copies should budget about 161 mW for them in the functional peak.
 
 In the functional peak the registers draw 4.7 mW, the clock trees 3.8 mW, the combinational cells 2.3 mW and the 176 gates
 0.06 mW (run r9, ``scripts/power_classes.py``). A workload whose orders spread over more of the live-order table opens more of
