@@ -340,3 +340,24 @@ reads the wires heavier than sign-off's; the two timers agree within 0.2 ps on t
      - 15,343
      - SIGNOFF PASS (28 passed, lock included), 13.2 mW, IR 0.53% (VSS), own checks 8 of 8; records runs/signoff.csv;
        see r10_signoff.rst
+   * - r11
+     - 251b219
+     - GDS, release runs (peak) from a clean checkout
+     - +70.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 15,343
+     - Release 1.1: ``make release``, SIGNOFF PASS under the release bars (29 passed, lock and record included), 40.2 mW,
+       the same routed DEF as r9 and r10; see r11_release.rst
+   * - r11
+     - 251b219
+     - GDS, release runs (shift) from a clean checkout
+     - +70.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 15,343
+     - SIGNOFF PASS (29 passed), 13.2 mW, IR 0.53% (VSS), own checks 8 of 8; see r11_release.rst
