@@ -5,11 +5,11 @@ Integration notes
 session, and sends one cancel for each live order under a node once that node is killed. It is a flat ASAP7 block at 1.03125 GHz
 with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
 
-This page describes Release 1.0, commit 4fd3855. ``make release`` on a clean checkout of it (run r8) gives ``SIGNOFF PASS``
+This page describes Release 1.1, commit 251b219. ``make release`` on a clean checkout of it (run r11) gives ``SIGNOFF PASS``
 under sign-off's release bars in the functional peak and in the shift workload, and the own checks pass. ``make signoff`` on
-commit 60a8491 (run r7), which has the same design inputs, passed the same way. The limits are listed under
-`Known limitations`_. The figures on this page come from run r7, and from runs l7 and r8, the same flow with the same routed
-DEF, netlist and views, unless another run is named.
+commit 98e5926 (run r10), which has the same design inputs, passed the same way, and runs r9, r10 and r11 built the same
+routed DEF. The limits are listed under `Known limitations`_. The figures on this page come from runs r9 to r11 unless
+another run is named; where a figure of release 1.0 (commit 4fd3855, runs r7 and r8) is given, it is named so.
 
 Hand-off views
 --------------
@@ -22,11 +22,11 @@ sign-off command.
 view                       file                                                             state
 =========================  ===============================================================  ===================================
 layout                     ``bisha_ksg.gds``                                                written; routing, DRC and LVS
-                                                                                            clean (run r7)
+                                                                                            clean (runs r10 and r11)
 abstract                   ``bisha_ksg.lef``                                                written
 timing model, SS and FF    ``bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``                       written, one corner a session;
-                                                                                            compared with flat timing (l7)
-netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (l7)
+                                                                                            compared with flat timing (r10)
+netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (r10)
 parasitics                 ``bisha_ksg.spef``                                               written, one file for SS and FF
 constraints                ``bisha_ksg.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,        written
                            ``.bist.sdc``
@@ -53,18 +53,21 @@ arcs are written without derates and its setup and hold arcs with them. The top 
 5% early and late like its own cells, as a global ``set_timing_derate`` does, and must not derate its check arcs. Its inputs
 expect the top's own driver, since the model was written with no driving cell.
 
-Used that way, the model agreed with flat timing of the routed block within 0.8 ps in every port group at SS and FF on the
-layout of runs l7 and r7, whose input cells stand at their pins. On the layout of run r6, where one input buffer stood 87 um
-from its pin, the order and kill inputs read 6.3 ps apart, and on that of run r4 a model without the derate read the outputs
-23 to 37 ps too early on the latest edge at SS (run record *Liberty views against flat timing*). The largest difference at a
-single port was 5.7 ps of hold slack at ``tap_tms`` at SS on the l7 layout, the model being the pessimistic side, and 9.1 ps in
-the model's favour at ``scan_in[2]`` on the r4 layout, so the top should keep about 10 ps of hold margin at the scan and TAP
-inputs. ``make liberty-compare`` repeats the comparison on the current views.
+Used that way, the model agreed with flat timing of the routed block within 1.2 ps in every port group at SS and FF on the
+layout of release 1.1 (run r10's views); the largest difference at a single port was 1.2 ps, the latest clock to output of
+``ord_out_data[29]`` at SS, the model being the later. On release 1.0's layout (runs l7 and r7) the groups agreed within 0.8
+ps and the largest single-port difference was 5.7 ps of hold slack at ``tap_tms`` at SS, which on release 1.1's layout is
+0.1 ps. On the layout of run r6, where one input buffer stood 87 um from its pin, the order and kill inputs read 6.3 ps apart,
+and on that of run r4 a model without the derate read the outputs 23 to 37 ps too early on the latest edge at SS, with 9.1 ps
+of hold in the model's favour at ``scan_in[2]`` (run record *Liberty views against flat timing*). The top should therefore
+keep about 10 ps of hold margin at the scan and TAP inputs. ``make liberty-compare`` repeats the comparison on the current
+views.
 
 The port budgets below count from the mean clock arrival at the block's registers. To turn them into delays at the block's
-pins, add that arrival. On the layout of runs l7 and r7 it was 344.2 ps (SS) and 185.3 ps (FF) for ``core_clk``, 235.6 and
-128.5 ps for ``ring_clk``, and 143.5 and 78.8 ps for ``tap_tck``. For example, an ``ord_in_*`` input with 390 ps of budget at
-SS may arrive at the pin up to 734.2 ps after the ``core_clk`` edge at the pin.
+pins, add that arrival. On the layout of release 1.1 (run r10's views) it was 399.9 ps (SS) and 216.6 ps (FF) for
+``core_clk``, 245.5 and 135.7 ps for ``ring_clk``, and 126.8 and 69.4 ps for ``tap_tck``. For example, an ``ord_in_*`` input
+with 390 ps of budget at SS may arrive at the pin up to 789.9 ps after the ``core_clk`` edge at the pin. Release 1.0's layout
+had 344.2 and 185.3 ps for ``core_clk``.
 
 Outline and pins
 ----------------
@@ -231,8 +234,9 @@ reads the fail bits. The instruction codes and the status layout are in :doc:`in
 uses the functional clocking, so ``core_clk`` must run and ``rst_n`` must be high. It ends within 4,000 core cycles, and the core
 then restarts as after a core reset, so the exchange side must send its credits again here too.
 
-The bench's ``bist`` run passes on the routed netlists of runs r4, l5, r6 and l7, the last the same layout as r7
-(``make bist-netlist``, run record *Memory BIST on the routed netlist*). The ready outputs fell at the start and rose again after the
+The bench's ``bist`` run passes on the routed netlists of runs r4, l5, r6 and l7 (release 1.0, the same layout as r7) and r10
+(release 1.1, the same layout as r9 and r11) (``make bist-netlist``, run record *Memory BIST on the routed netlist*, and the
+record of run r10). The ready outputs fell at the start and rose again after the
 restart 2,819 core cycles later, and a stuck bit put into cancel queue 2 was reported in its fail bit.
 
 Shift-group offsets
@@ -240,7 +244,7 @@ Shift-group offsets
 
 The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
 successive groups must be at least 300 ps apart at the group flops. The ring root is fed from group 3's line and counts with group 3.
-The figures below come from shift-mode timing of the routed layout of run r7 with extracted parasitics and the 5%
+The figures below come from shift-mode timing of the routed layout of release 1.1 (run r10's views) with extracted parasitics and the 5%
 derates, as ``make views`` writes them into ``bisha_ksg.offsets_SS.txt`` and ``bisha_ksg.offsets_FF.txt`` with each group's
 earliest and latest edge. Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
 The own check of the same name (``make own-checks``) judges the same figures.
@@ -249,22 +253,25 @@ The own check of the same name (``make own-checks``) judges the same figures.
 group      line stages  ports                                       offset, FF       offset, SS
 =========  ===========  ==========================================  ===============  ===============
 0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  reference        reference
-1          12           chains 4 to 7                               425.4 ps         852.1 ps
-2          26           ``kill_*``, chains 8 to 11                  359.2 ps         718.5 ps
-3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    355.4 ps         682.8 ps
+1          12           chains 4 to 7                               404.1 ps         817.3 ps
+2          26           ``kill_*``, chains 8 to 11                  356.8 ps         695.9 ps
+3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    329.5 ps         646.7 ps
                         12 to 15
 =========  ===========  ==========================================  ===============  ===============
+
+On release 1.0's layout (run r7) the smallest offsets were 355.4 ps at FF and 682.8 ps at SS, both at group 3.
 
 Known limitations
 -----------------
 
 * Synthesis gave about twice the estimated 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
   outline is larger than first estimated in both directions.
-* Two of 30 drawn mutants survive the bench (the bar is 26 caught): the group 1 bypass select, which only a simulation with cell
-  delays could see, and a decode that no reachable state exercises.
-* In shift, group 3's last delayed falling edge reaches its bypass 220.7 ps (SS, layout of run r7) before the point where the
+* Four of 30 drawn mutants survive the release 1.0 bench, which is what sign-off counts at a release (the bar is 26 caught):
+  the group 1 bypass select, which only a simulation with cell delays could see, a completion end during initialization,
+  which a proof answers, and a desk flag and a BIST status enable that the extra bench of release 1.1 catches.
+* In shift, group 3's last delayed falling edge reaches its bypass 225.4 ps (SS, layout of release 1.1) before the point where the
   test protocol changes ``scan_en``, against a derived need of 50 ps. Sign-off holds ``scan_en`` by case analysis in every mode,
-  so its tree is timed only by the own check of the group offsets. On the layout of run r7 that check left 4,470.4 ps at SS, a
+  so its tree is timed only by the own check of the group offsets. On the layout of release 1.1 that check left 4,600.3 ps at SS, a
   margin that rests on the protocol's second dead cycle.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.
