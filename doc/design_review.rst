@@ -166,7 +166,7 @@ the README.
      - medium
      - Release 1.1 keeps the outline, pins and bumps of release 1.0, and its netlist must stay within the starting-utilization
        band of that outline (54% within half a point, about 228 um2 of cells).
-     - the starting-utilization check (``make start-utilization``) and the die goals, runs l8 and r9
+     - the starting-utilization check (``make start-utilization``) and the die goals, runs l8, r9 and r11
    * - DR-15
      - With the hold paths kept, a mutant that forces an enable to 1 changes no output, and the bench has no power check.
        Release 1.0 catches 28 of 30 mutants against a bar of 26 (runs r7 and r8), so three more survivors would fail the
@@ -178,4 +178,6 @@ the README.
      - the mutants stage of sign-off on the frozen 1.1 RTL, run g2: 26 of 30 with the release 1.0 bench alone, 28 of 30 with
        the port-level runs of ``verif/ksg_extra_tb.sv``. The gate-open assertions (``verif/ksg_gate_checks.sv``, ``make
        gate-checks``) can't join sign-off's bench, which may not reach inside the design. Survivor 15, a gate held open,
-       changes no register: sign-off proves it equivalent, and so does the hold proof of ``make gate-proofs``.
+       changes no register: sign-off proves it equivalent, and so does the hold proof of ``make gate-proofs``. Run r11, under
+       the release bars: 26 of 30 and 17 of 20 with the release 1.0 bench alone; the survivors that no test kills (9, 21 and
+       control 105) are listed as comments in ``signoff/pending``.
