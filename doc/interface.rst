@@ -345,7 +345,8 @@ Cancel rules
 * No cancel for a handle leaves later than cycle *r+3*, where *r* is the edge at which a retire of that handle was sampled, until the
   handle is accepted and matched again.
 * A port without credits does not hold up kills: its matches are recorded as owed, the kills end with their pass, and the owed cancels
-  leave once credits return.
+  leave once credits return. Cancels whose words were lost to a full queue leave in a rescan pass, which starts once the port's queue
+  and emitter are empty.
 * After a retire the handle may be reused. A cancel owed to an earlier order is never sent to the new order, on either port.
 
 Configuration ring
@@ -425,6 +426,8 @@ Ring registers
      - counter *i* of the last snapshot, bits 15:0 at 0x010 + 2\ *i* and bits 31:16 at 0x011 + 2\ *i*. Reads 0 while a snapshot
        is busy, and after a ring or core reset until the next snapshot completes
 
+Bits that the table does not list read 0 and are ignored on write.
+
 An account write sets the desk and firm of one account in the account table and keeps its kill flag. STATUS bit 1 is 1 from the write
 of ACCT_VALUE until the table holds the new value. Orders whose verdict is before the write of ACCT_VALUE use the old value, orders
 transferred after STATUS bit 1 has been read back as 0 use the new one. A snapshot is complete when STATUS bit 2 reads 0.
@@ -461,7 +464,8 @@ transferred after STATUS bit 1 has been read back as 0 use the new one. A snapsh
        too)
    * - 15
      - cancel-queue words not written because the queue was full (once a word of a port is lost in a pass, the port's later words
-       of that pass are dropped too, so that the pass still leaves in order, and are counted)
+       of that pass are dropped too, so that the pass still leaves in order, and are counted). A port without credits keeps 131
+       words (128 in its queue and three in its emitter) before one is lost.
 
 Counters are 32 bits, wrap around, and are cleared by a core reset and by BIST. A BIST run acts on the ring as a core reset does:
 STATUS bit 0 is 0 during BIST and the initialization after it, and an account write in flight is lost with ERROR bit 1.
@@ -494,11 +498,12 @@ Shift-IR and Shift-DR states, and data is shifted least significant bit first.
 MBIST_STATUS holds bit 0 running, bit 1 done, bit 2 fail, and bits 16:3 one fail bit for each macro: bits 3 to 10 banks 0 to 7,
 bit 11 the account table, bit 12 the symbol flags, bits 13 to 16 cancel queues 0 to 3.
 
-BIST starts only while MBIST_CTRL is the current instruction and the core is out of reset. It runs a March C- test over all 14 macros in
-parallel at the core clock and ends within 4,000 core cycles of the Update-DR that started it. While it runs, ``ord_in_ready`` and
-``kill_ready`` are 0, retires and credits are ignored and no cancel leaves. It overwrites every table, so when it ends the core
-starts again as after a core reset: every handle FREE, every flag clear, the account table and symbol flags zero, credits and
-counters 0. Only the status survives, until the next start or core reset.
+BIST starts only while MBIST_CTRL is the current instruction and the core is out of reset. An Update-DR less than three core cycles
+after ``rst_n`` rises may be dropped. It runs a March C- test over all 14 macros in parallel at the core clock and ends within 4,000
+core cycles of the Update-DR that started it. While it runs, ``ord_in_ready`` and ``kill_ready`` are 0, retires and credits are
+ignored and no cancel leaves. It overwrites every table, so when it ends the core starts again as after a core reset: every handle
+FREE, every flag clear, the account table and symbol flags zero, credits and counters 0. Only the status survives, until the next
+start or core reset.
 
 Resets
 ------
@@ -513,19 +518,21 @@ Each reset acts on its own domain. No port accepts a transfer while the logic be
      - effect
    * - ``rst_n``
      - Clears the core: every handle FREE, every flag clear, sweep records, write buffers, cancel queues, credits and counters empty,
-       BIST status cleared and a running BIST stopped. From the third edge after ``rst_n`` is sampled low (the reset
-       synchronizer takes two), ``ord_out_valid``, ``kill_ack_valid`` and ``cxl_valid`` are 0 until reset ends, and
-       ``ord_in_ready`` and ``kill_ready`` are 0 until the initialization after reset has cleared the account table and symbol
-       flags (about 260 cycles after ``rst_n`` rises). At the two edges before, all five may still show the traffic in flight.
-       ``rst_n`` must be held low for at least two core cycles. Retires and credits are ignored meanwhile. The ring keeps its
-       registers. STATUS bit 0 falls, an account write in flight is lost (ERROR bit 1) and a snapshot in flight ends with the
-       snapshot registers cleared. A BIST start that the TAP sent before the reset is not replayed.
+       BIST status cleared and a running BIST stopped. From the third edge after ``rst_n`` is sampled low (the reset synchronizer
+       takes two), ``ord_out_valid``, ``kill_ack_valid`` and ``cxl_valid`` are 0 until reset ends, and ``ord_in_ready`` and
+       ``kill_ready`` are 0 until the initialization after reset has cleared the account table and symbol flags (``kill_ready`` is 1
+       from cycle *P+258* and ``ord_in_ready`` from cycle *P+259*, where *P* is the first edge that samples ``rst_n`` high). At the
+       first two edges after ``rst_n`` is sampled low, all five may still show the traffic in flight. ``rst_n`` must be held low for at least two core cycles.
+       Retires and credits are ignored until the cycle before the one in which ``kill_ready`` is first 1, and count from that cycle
+       on. The ring keeps its registers. STATUS bit 0 falls, an account write in flight is lost (ERROR bit 1) and a snapshot in flight
+       ends with the snapshot registers cleared. A BIST start that the TAP sent before the reset is not replayed.
    * - ``ring_rst_n``
      - Clears the ring node: its registers, its frame in progress and its busy bits. Words arriving while the ring node is in reset
-       are dropped and ``ring_out_valid`` is 0. Words at the first two ring edges that sample ``ring_rst_n`` high are dropped, and
-       the third is taken. ``ring_rst_n`` must be held low for at least two ring cycles. The core is not affected: an
-       account write or snapshot already taken by the core completes there, and its completion is not reported to the ring after the
-       reset, nor replayed.
+       are dropped and ``ring_out_valid`` is 0. Words at the first two ring edges that sample ``ring_rst_n`` high are dropped, and the
+       third is taken. ``ring_rst_n`` must be held low for at least two ring cycles. The core is not affected: an account write or
+       snapshot already taken by the core completes there, and its completion is not reported to the ring after the reset, nor
+       replayed. An account write still busy (STATUS bit 1) when ``ring_rst_n`` falls may or may not complete, so the host writes that
+       account again after the reset.
    * - ``tap_trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected. A running BIST goes on and its status is kept. No BIST start is
        replayed. ``tap_trst_n`` must be held low for at least two core cycles.

@@ -104,15 +104,15 @@ Commands
 ~~~~~~~~
 
 A command goes from the pins into a pin register, and from there into a two-entry queue at the next edge. The head of the
-queue is decoded while the manager is idle. ``kill_ready`` is a register and is 1 only if, after the current edge, the
-manager is idle, the queue is empty, a sweep record is free, and neither a release completion nor a ring account write is
-pending. Because ready is registered, a second command can be taken in the cycle after a first one. The second entry of the
-queue holds it.
+queue is decoded while the manager is idle. ``kill_ready`` is a register. It falls at the edge of every transfer and is 1
+again once, after the current edge, the manager is idle, the queue is empty, a sweep record is free and neither a release
+completion nor a ring account write is pending. With nothing else pending, that is the cycle of the acknowledgement, so the
+manager takes one command at a time.
 
 The manager handles one job at a time. A command taken from the queue goes first. Release completions (oldest record
 first) and ring account writes follow, and they wait one more cycle while a command sits in the pin register. As ready is
 low while a completion or a ring write is pending, a command taken with ready high is never held up by one. The
-uncontended bounds therefore hold for every command except the second of a back-to-back pair.
+uncontended bounds therefore hold for every command.
 
 .. list-table::
    :header-rows: 1
@@ -278,11 +278,10 @@ Decisions
 
 The interface leaves these points to the design.
 
-* ``kill_ready`` is 1 whenever the manager can take a command, and it falls one cycle after a transfer. It is also low
+* ``kill_ready`` is 1 whenever the manager can take a command, and it falls at the edge of every transfer. It is also low
   while a release completion or a ring account write is pending.
 * A taken command goes ahead of release completions and ring account writes.
-* A kill that finds all 16 records in use waits at the head of the queue. With ready low at the time, this happens only to
-  the second command of a back-to-back pair.
+* Ready is low while all 16 records are in use, so no kill waits for a record.
 * A release of a node that is not killed still runs its job. For an account or symbol this means a read-modify-write that
   writes the word back unchanged and holds orders for three cycles.
 * A repeated kill of a killed node broadcasts again, so orders in flight under it carry bit 7 beside the flag bit.
