@@ -11,7 +11,8 @@ set_max_delay 5000 -from [get_ports tap_trst_n]
 set_false_path -hold -from [get_ports tap_trst_n]
 
 # Core, ring and TCK are asynchronous. Every crossing is a toggle handshake
-# with held data or a status word behind a synchronizer, so a core period bounds it.
+# with held data, the BIST start request or a status word behind a
+# synchronizer, so a core period bounds it.
 set_max_delay 969.697 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {ring_clk tap_tck}]
 set_max_delay 969.697 -ignore_clock_latency -from [get_clocks {ring_clk tap_tck}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {ring_clk tap_tck}]

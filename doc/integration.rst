@@ -116,7 +116,8 @@ clock         period      modes           relation
 ============  ==========  ==============  ==================================================================
 
 Every clock has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps. Every crossing between the asynchronous clocks is a
-toggle handshake behind two-flop synchronizers, bounded by one core period in the functional clocking.
+toggle handshake, the BIST start request or a status word behind two-flop synchronizers, bounded by one core period in the
+functional clocking. A reset of one side moves no signal that the other side could read as a request or an answer.
 
 Inside the block the core logic is split into four shift groups with a clock root each. Each group holds two of the eight
 live-order banks. Group 0 also holds the verdict pipeline, the flags and the account and symbol macros, group 1 the counters,

@@ -95,9 +95,11 @@ time. A request that arrives while the kill manager still works on the previous 
 snapshot is the same exchange without the kill manager. The core copies the counters and answers four cycles
 after it saw the request.
 
-The receiving side of each toggle keeps the value it saw last. Around a reset of either side it loads that
-value from the synchronizer instead of comparing with it, and so drops whatever change the reset caused. This
-is what keeps a lone reset from replaying a transfer.
+A reset of one side never moves a toggle. Each side clears its toggles only while both domains are in reset,
+as at power-on, so the other side cannot take a reset for a request or an answer, however its synchronizers
+resolve the separate bits. The receiving side of each request toggle keeps the value it saw last. Around a
+reset it loads that value from the synchronizer instead of comparing with it, and so drops a request that the
+reset met. This is what keeps a lone reset from replaying a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -107,19 +109,19 @@ is what keeps a lone reset from replaying a transfer.
      - ring side
      - core side
    * - ``ring_rst_n``
-     - Registers, busy bits and toggles are cleared. Words at the first two ring edges that sample the pin
-       high are dropped.
+     - Registers and busy bits are cleared, the request toggles are kept. Words at the first two ring edges
+       that sample the pin high are dropped.
      - Request changes are dropped during the ring reset and two cycles after it. A write already with the
        kill manager completes, but its done is not returned.
    * - core reset or BIST
      - On seeing ``core_reset`` both busy bits clear, and an account write in flight sets ERROR bit 1.
-     - Requests are dropped during the reset and two cycles after it. Done toggles, counters and snapshot are
-       cleared.
+     - Requests are dropped while ``core_reset`` is 1 and two cycles after it. Counters and snapshot are
+       cleared, the done toggles are kept.
 
-Because ``core_reset`` is held for 15 core cycles after the reset, the done toggles have returned to 0 and
-passed the ring's synchronizers before the ring sees the flag fall, so the ring needs no guard cycles of its
-own. The core does need them after a ring reset, because the ring clears its request toggles one ring cycle
-after its reset rises and the two changes may reach the core in the same cycle.
+The core's drop window lasts as long as ``core_reset``. The ring can still flip a request in the three ring
+cycles before its synchronizer shows the flag, and that request must reach the core inside the window, or the
+core would take a write that the ring reports as lost. ``core_reset`` is held for 15 core cycles after the
+reset so that even a two-cycle reset covers this.
 
 The top gives ``ksg_counters`` the functional reset (core reset or BIST busy). A BIST run therefore acts on
 the ring like a core reset.
@@ -179,7 +181,7 @@ write port and each read on their read port, in the same cycle slots as the sing
      - 256
 
 With the start register, the three drain cycles after the last read and the two-flop synchronizer of the
-start toggle, a run ends about 2,570 core cycles after the TAP flips the toggle. The tables are all zero at the
+start request, a run ends about 2,570 core cycles after the TAP raises the request. The tables are all zero at the
 end, since M4 writes 0 everywhere.
 
 The data background is solid (all zeros or all ones). Read data is compared in the cycle after the read, and
@@ -193,11 +195,12 @@ March C- with a solid background detects stuck-at and transition faults of every
 and inversion, idempotent and state coupling faults between words. It does not find coupling between bits of
 one word, data retention faults, or faults that need both ports of a cancel queue in the same cycle.
 
-A start is a change of the synchronized start toggle while the synchronized ``bist_selected`` is 1, outside
-the reset windows and while no run is busy. The windows are the core reset (``rst`` of ``ksg_mbist``, which is
-the core reset alone) and the synchronized ``tap_trst_n``, each with the two cycles after it. A toggle change
-that first shows at the synchronizer output in the third cycle after either reset is taken, one that shows
-earlier is dropped. The start is registered once more before the run begins, to keep the start decision off
+A start is a rising edge of the synchronized start request, outside the reset windows and while no run is
+busy. The windows are the core reset (``rst`` of ``ksg_mbist``, which is the core reset alone) and the
+synchronized ``tap_trst_n``, each with the two cycles after it. A rising edge that first shows at the
+synchronizer output in the third cycle after either reset is taken, one that shows earlier is dropped. A TAP
+reset can only lower the request, so it can drop a start but never make one, whatever the two synchronized
+bits resolve. The start is registered once more before the run begins, to keep the start decision off
 the enables of the operation registers.
 
 .. list-table::
@@ -245,9 +248,9 @@ outside the two shift states, since the block has no tri-state pin.
      - the 17 status bits, each through its own synchronizer on ``tap_tck``, so a capture shows the status as it
        was two TCK edges earlier
 
-The start toggle flips at an Update-DR under MBIST_CTRL with a 1 in the register, and only ``tap_trst_n`` clears
-it. ``bist_selected`` is a flop that is 1 while MBIST_CTRL is the current instruction, so the BIST controller
-synchronizes a clean level. A Test-Logic-Reset by TMS clears it and leaves the toggle alone. Note that five TMS
+The start request ``bist_request`` is a flop that is 1 for the TCK cycle after an Update-DR under MBIST_CTRL
+with a 1 in the register. At 20 ns it spans about twenty core cycles, so the BIST controller's synchronizer
+always sees it. ``tap_trst_n`` clears it, which ends the request early but never raises it. Note that five TMS
 ones from Shift-DR pass through Update-DR and update the register on the way, as the standard requires.
 
 Clock, reset and synchronizer wrappers

@@ -188,8 +188,7 @@ module bisha_ksg
   logic [7:0] bist_addr;
   logic bist_data;
   logic [16:0] bist_status;
-  logic bist_start;
-  logic bist_selected;
+  logic bist_request;
 
   // macros
   ksg_sram_account u_sram_account (
@@ -896,8 +895,7 @@ module bisha_ksg
     .rst(rst_core),
     .scan_en(scan_en),
     .tap_trst_n(tap_trst_n),
-    .tap_start(bist_start),
-    .tap_selected(bist_selected),
+    .tap_request(bist_request),
     .bist_busy(bist_busy),
     .bist_ce(bist_ce),
     .bist_symbol_ce(bist_symbol_ce),
@@ -920,8 +918,7 @@ module bisha_ksg
     .tdi(tap_tdi),
     .tdo(tap_tdo),
     .bist_status(bist_status),
-    .bist_start(bist_start),
-    .bist_selected(bist_selected)
+    .bist_request(bist_request)
   );
 
 endmodule

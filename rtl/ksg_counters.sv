@@ -4,7 +4,8 @@
 // snapshot toggle copies the counters into the snapshot registers, which
 // takes four cycles, and then answers. A change of the account toggle takes
 // the ring's held index and value to the kill manager, whose done goes back
-// to the ring unless a ring reset came in between.
+// to the ring unless a ring reset came in between. A reset of one side
+// moves no toggle, so neither side can read the other's reset as an event.
 module ksg_counters (
   input  logic clk,
   input  logic rst,
@@ -204,12 +205,14 @@ module ksg_counters (
   assign acct_request_sync = ring_sync[0];
 
   // Around either reset the last-seen toggles follow the synchronized ones,
-  // so a toggle that a reset moved is never taken as a request.
+  // so a request sent before the ring saw a core reset is dropped. The
+  // window stays open while the ring is told of the reset and two cycles
+  // after, since the ring can flip a request until its synchronizer shows it.
   always_ff @(posedge clk) begin
-    quiet <= {quiet[0], rst || ring_reset_seen};
+    quiet <= {quiet[0], rst || core_reset || ring_reset_seen};
   end
 
-  assign window = rst || ring_reset_seen || quiet != 2'b00;
+  assign window = rst || core_reset || ring_reset_seen || quiet != 2'b00;
 
   // snapshot
   always_ff @(posedge clk) begin
@@ -221,12 +224,18 @@ module ksg_counters (
   always_ff @(posedge clk) begin
     if (rst) begin
       snap_step <= '0;
-      snap_done <= 1'b0;
     end else begin
       snap_step <= {snap_step[2:0], snap_take};
-      if (snap_step[3]) begin
-        snap_done <= !snap_done;
-      end
+    end
+  end
+
+  // The done toggles move only with an answer, and are cleared only while
+  // both clock domains are in reset, as at power-on.
+  always_ff @(posedge clk) begin
+    if (rst && ring_reset_seen) begin
+      snap_done <= 1'b0;
+    end else if (snap_step[3] && !rst) begin
+      snap_done <= !snap_done;
     end
   end
 
@@ -284,7 +293,7 @@ module ksg_counters (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && ring_reset_seen) begin
       acct_done <= 1'b0;
     end else if (cfg_acct_done && acct_report && !window) begin
       acct_done <= !acct_done;

@@ -2,16 +2,15 @@
 // counter takes every macro through the six March elements, one read or write
 // a cycle, and a macro of fewer than 256 words sits out the addresses it
 // lacks. Read data is compared in the cycle after the read, and a mismatch
-// sets that macro's fail bit. A start is a change of the TAP's toggle while
-// MBIST_CTRL is the current instruction. Changes within two cycles of a core
-// or TAP reset are dropped, so neither reset replays a start.
+// sets that macro's fail bit. A start is a rising edge of the TAP's request.
+// A TAP reset can only lower the request, so it never makes a start, and a
+// rising edge within two cycles of a core or TAP reset is dropped.
 module ksg_mbist (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic tap_trst_n,
-  input  logic tap_start,
-  input  logic tap_selected,
+  input  logic tap_request,
   output logic bist_busy,
   output logic bist_ce,
   output logic bist_symbol_ce,
@@ -56,8 +55,8 @@ module ksg_mbist (
   logic we_next;
   logic data_next;
   logic finish;
-  logic [2:0] tap_sync;
-  logic start_seen;
+  logic [1:0] tap_sync;
+  logic request_seen;
   logic [1:0] quiet;
   logic start;
   logic check_main;
@@ -71,23 +70,23 @@ module ksg_mbist (
 
   // start request from the TAP
   ksg_sync #(
-    .WIDTH(3)
+    .WIDTH(2)
   ) u_tap_sync (
     .clk(clk),
-    .d({tap_trst_n, tap_selected, tap_start}),
+    .d({tap_trst_n, tap_request}),
     .q(tap_sync)
   );
 
   always_ff @(posedge clk) begin
-    quiet <= {quiet[0], rst || !tap_sync[2]};
-    start_seen <= tap_sync[0];
+    quiet <= {quiet[0], rst || !tap_sync[1]};
+    request_seen <= tap_sync[0];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start <= 1'b0;
     end else begin
-      start <= tap_sync[0] != start_seen && tap_sync[1] && tap_sync[2] && quiet == 2'b00 && !bist_busy;
+      start <= tap_sync[0] && !request_seen && tap_sync[1] && quiet == 2'b00 && !bist_busy;
     end
   end
 

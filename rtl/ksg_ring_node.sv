@@ -4,7 +4,7 @@
 // frame served here is replaced by the register read or stored into the
 // register written. Account writes and counter snapshots go to the core as
 // toggles with the data held until the core answers, and a core reset seen in
-// between ends the transfer.
+// between ends the transfer. A ring reset alone moves neither request toggle.
 module ksg_ring_node #(
   parameter int KILL_SLOTS = 4
 ) (
@@ -178,9 +178,8 @@ module ksg_ring_node #(
   assign snap_done_sync = core_sync[1];
   assign acct_done_sync = core_sync[0];
 
-  // A core reset drops the transfer in flight. The core clears its done
-  // toggles at the first edge of its reset and holds core_reset for fifteen
-  // cycles after it, so the toggles have settled here before the flag falls.
+  // A core reset drops the transfer in flight. The core's done toggles keep
+  // their value through its reset, so only a real answer reads as one.
   always_ff @(posedge clk) begin
     acct_done_seen <= acct_done_sync;
     snap_done_seen <= snap_done_sync;
@@ -244,12 +243,10 @@ module ksg_ring_node #(
   // account write handshake
   always_ff @(posedge clk) begin
     if (rst) begin
-      acct_request <= 1'b0;
       acct_busy <= 1'b0;
     end else if (core_reset_sync) begin
       acct_busy <= 1'b0;
     end else if (acct_start) begin
-      acct_request <= !acct_request;
       acct_busy <= 1'b1;
     end else if (acct_finish) begin
       acct_busy <= 1'b0;
@@ -259,15 +256,29 @@ module ksg_ring_node #(
   // snapshot handshake
   always_ff @(posedge clk) begin
     if (rst) begin
-      snap_request <= 1'b0;
       snap_busy <= 1'b0;
     end else if (core_reset_sync) begin
       snap_busy <= 1'b0;
     end else if (snap_start) begin
-      snap_request <= !snap_request;
       snap_busy <= 1'b1;
     end else if (snap_finish) begin
       snap_busy <= 1'b0;
+    end
+  end
+
+  // The request toggles move only with a request, and are cleared only while
+  // both clock domains are in reset, as at power-on.
+  always_ff @(posedge clk) begin
+    if (rst && core_reset_sync) begin
+      acct_request <= 1'b0;
+      snap_request <= 1'b0;
+    end else if (!rst && !core_reset_sync) begin
+      if (acct_start) begin
+        acct_request <= !acct_request;
+      end
+      if (snap_start) begin
+        snap_request <= !snap_request;
+      end
     end
   end
 

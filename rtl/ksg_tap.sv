@@ -1,9 +1,10 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the two memory BIST
 // instructions. The state machine and the shift and update registers run on
 // the rising edge of tck and reset asynchronously on trst_n, and TDO is
-// retimed to the falling edge. An Update-DR of 1 under MBIST_CTRL flips
-// bist_start, a toggle that the BIST controller synchronizes, and the BIST
-// status is synchronized here before Capture-DR loads it.
+// retimed to the falling edge. An Update-DR of 1 under MBIST_CTRL raises
+// bist_request for one TCK cycle, and the BIST controller starts on its
+// synchronized rising edge. The BIST status is synchronized here before
+// Capture-DR loads it.
 module ksg_tap (
   input  logic tck,
   input  logic trst_n,
@@ -11,8 +12,7 @@ module ksg_tap (
   input  logic tdi,
   output logic tdo,
   input  logic [16:0] bist_status,
-  output logic bist_start,
-  output logic bist_selected
+  output logic bist_request
 );
 
   localparam logic [3:0] IR_IDCODE = 4'h1;
@@ -93,12 +93,10 @@ module ksg_tap (
     if (!trst_n) begin
       ir_shift <= IR_IDCODE;
       ir <= IR_IDCODE;
-      bist_selected <= 1'b0;
     end else begin
       case (state)
         TEST_LOGIC_RESET: begin
           ir <= IR_IDCODE;
-          bist_selected <= 1'b0;
         end
         CAPTURE_IR: begin
           ir_shift <= 4'b0001;
@@ -108,7 +106,6 @@ module ksg_tap (
         end
         UPDATE_IR: begin
           ir <= ir_shift;
-          bist_selected <= ir_shift == IR_MBIST_CTRL;
         end
         default: begin
         end
@@ -154,12 +151,13 @@ module ksg_tap (
     end
   end
 
-  // BIST start toggle, cleared only by trst_n
+  // BIST start request. A reset can only lower it, and a falling edge starts
+  // nothing, so trst_n never starts a run whatever the crossing resolves.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      bist_start <= 1'b0;
-    end else if (state == UPDATE_DR && ir == IR_MBIST_CTRL && dr_shift[0]) begin
-      bist_start <= !bist_start;
+      bist_request <= 1'b0;
+    end else begin
+      bist_request <= state == UPDATE_DR && ir == IR_MBIST_CTRL && dr_shift[0];
     end
   end
 

@@ -111,7 +111,7 @@ reason = "in test modes the reset synchronizers are scan flops, loaded through t
 [[crossing]]
 scheme = "other"
 from = ["tap_trst_n"]
-reason = "IEEE 1149.1 reset, asynchronous at the TAP's flops and synchronized where the BIST controller reads it"
+reason = "IEEE 1149.1 reset, asynchronous at the TAP's flops, and synchronized where the BIST controller reads it, where it can only drop a start"
 
 # Ring and core: toggles behind two-flop synchronizers, data held between them
 [[crossing]]
@@ -137,8 +137,8 @@ reason = "counter snapshot, held from its done toggle until the next request"
 # TAP and BIST
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_start", "u_tap.bist_selected"]
-reason = "BIST start toggle and the MBIST_CTRL level, each into a synchronizer of the BIST controller"
+from = ["u_tap.bist_request"]
+reason = "BIST start request, one TCK cycle high after an Update-DR of 1 under MBIST_CTRL, into a synchronizer of the BIST controller, which starts on its rising edge"
 
 [[crossing]]
 scheme = "synchroniser"

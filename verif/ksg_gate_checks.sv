@@ -132,6 +132,7 @@ module ksg_counters_gate_checks (
   input logic [3:0] snap_step,
   input logic [2:0] ring_sync,
   input logic [1:0] quiet,
+  input logic core_reset,
   input logic acct_seen,
   input logic acct_pending,
   input logic low_enable,
@@ -161,7 +162,7 @@ module ksg_counters_gate_checks (
     end
   end
 
-  assign window = rst || ring_sync[2] || quiet != 2'b00;
+  assign window = rst || core_reset || ring_sync[2] || quiet != 2'b00;
   assign acct_take = ring_sync[0] != acct_seen && !window && !acct_pending;
 
   open_only_on_write_low: assert property (@(posedge clk) low_enable |-> low_written)
@@ -196,6 +197,7 @@ bind ksg_counters ksg_counters_gate_checks u_gate_checks (
   .snap_step(snap_step),
   .ring_sync(ring_sync),
   .quiet(quiet),
+  .core_reset(core_reset),
   .acct_seen(acct_seen),
   .acct_pending(acct_pending),
   .low_enable(u_low_gate.enable),
