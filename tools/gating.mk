@@ -33,12 +33,16 @@ gate-equiv:
 	done
 	python3 scripts/gate_equiv_summary.py $(GATE_EQUIV_DIR) $(foreach job,$(GATE_UNITS),$(call gate_job_name,$(job)))
 
-# Release sources, straight from the commit: a missing commit stops the run
-$(GATE_RELEASE_DIR)/design.json:
+# Release sources, straight from the commit: a missing commit stops the run.
+# The release's units get the reset handshake mends of the later RTL, so that
+# the proofs compare the gating alone.
+GATE_RELEASE_PATCH = verif/gate_release_handshake.patch
+$(GATE_RELEASE_DIR)/design.json: $(GATE_RELEASE_PATCH)
 	git cat-file -e $(GATE_RELEASE)^{commit}
 	rm -rf $(GATE_RELEASE_DIR) && mkdir -p $(GATE_RELEASE_DIR)
 	git archive -o $(GATE_RELEASE_DIR).tar $(GATE_RELEASE) rtl design.json
 	tar -xf $(GATE_RELEASE_DIR).tar -C $(GATE_RELEASE_DIR)
+	patch -p1 -d $(GATE_RELEASE_DIR) < $(GATE_RELEASE_PATCH)
 
 # Libraries, unpacked once, since eqcheck reads no gzip
 $(GATE_LIB_DIR)/done:
