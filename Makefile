@@ -24,6 +24,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/gating.mk
 include tools/wrap.mk
+include tools/handshake.mk
 include verif/proofs.mk
 -include model/model.mk
 
@@ -209,7 +210,8 @@ RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 RESET_X_TOP ?= rtl/bisha_ksg.sv
 RESET_X_NETLIST ?= $(CHECK_NETLIST)
 RESET_X_TIE_OFF ?=
-OWN_CHECKS := vt-share start-utilization group-offsets-SS group-offsets-FF reset-x-rtl reset-x-netlist scan-shift-SS scan-shift-FF
+OWN_CHECKS := vt-share start-utilization group-offsets-SS group-offsets-FF reset-x-rtl reset-x-netlist scan-shift-SS scan-shift-FF \
+  handshake-checks
 
 vt-share:
 	python3 scripts/vt_share.py $(FLOW_DIR)/$(CHECK_STAGE).def
@@ -241,7 +243,7 @@ own-checks:
 	python3 scripts/own_checks_summary.py $(CHECKS_DIR) $(OWN_CHECKS)
 
 test-own-checks:
-	status=0; for test in vt_share start_utilization group_offsets reset_x scan_shift; do \
+	status=0; for test in vt_share start_utilization group_offsets reset_x scan_shift handshake; do \
 	  python3 tests/test_$$test.py || status=1; \
 	done; exit $$status
 
