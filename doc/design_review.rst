@@ -4,7 +4,8 @@ Design review
 The plan (:doc:`specification` with its floorplan and clocking) was reviewed against the requirements before design work began, working concrete cases through it. Each row below is a fault
 shown with such a case, and the plan was changed to remove it. A second reading of the plan gave the rows marked SR, and writing the
 specification gave the rows marked S. The clock gating of release 1.1 (:doc:`specification`, section "Clock gating") was
-reviewed in the same way against the requirements and the built release 1.0, which gave rows DR-11 to DR-15. The last column
+reviewed in the same way against the requirements and the built release 1.0, which gave rows DR-11 to DR-15. A reading of the
+clock-domain handshakes of release 1.1 against resets, with wire delays into the synchronizers, gave rows DR-16 to DR-18. The last column
 names the testbench run, check or flow run that covers the row. The state of each run is kept in :doc:`verification` and in
 the README.
 
@@ -36,7 +37,7 @@ the README.
        mid-traffic. The ring crossing replays or zeroes a configuration word in the same way.
      - high
      - Around either side's reset the receiving side reloads its last-seen toggle from the synchronized one and drops the transfer in
-       flight; BIST starts only while MBIST_CTRL is the current instruction.
+       flight; BIST starts only while MBIST_CTRL is the current instruction. Rows DR-16 to DR-18 carry this further.
      - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_tap``
    * - DR-4
      - Desk 17 is killed during a pass and waits for the next. A release clears the flag, a new order of desk 17 is accepted and the
@@ -181,3 +182,27 @@ the README.
        changes no register: sign-off proves it equivalent, and so does the hold proof of ``make gate-proofs``. Run r11, under
        the release bars: 26 of 30 and 17 of 20 with the release 1.0 bench alone; the survivors that no test kills (9, 21 and
        control 105) are listed as comments in ``signoff/pending``.
+   * - DR-16
+     - BIST was started through the TAP and MBIST_CTRL left current, so the start toggle is 1. In mid-traffic ``tap_trst_n``
+       clears the toggle and the selection. With 40 ps on the toggle's path, 160 ps on the selection's and 300 ps on the pin's,
+       the toggle's fall reaches the BIST controller a core cycle ahead of the other two, and a TAP reset 800 to 900 ps after a
+       core edge starts a run that clears every kill flag and the live-order table.
+     - high
+     - The TAP raises a start request for one TCK cycle after an Update-DR of 1 under MBIST_CTRL, and the controller starts on its
+       synchronized rising edge. A TAP reset can only lower the request, and its synchronized copy can only drop a start.
+     - ``make handshake-checks`` (run ``tap_reset``), ``+test=reset_tap``
+   * - DR-17
+     - An account write is taken by the ring, and a two-cycle core reset falls 0 to 1,000 ps after that ring edge. The ring flips
+       its request before it sees ``core_reset``, the core's drop window has closed two cycles after the reset, and the write lands
+       after the initialization although ERROR bit 1 reports it lost. ``kill_ready`` rises 264 cycles after the reset instead of 258.
+     - high
+     - The core's drop window lasts as long as ``core_reset`` and two cycles after it.
+     - ``make handshake-checks`` (run ``acct_reset``)
+   * - DR-18
+     - An account write is in flight with the core's done toggle at 1. A core reset or BIST start clears the toggle in the edge that
+       raises ``core_reset``, and with ``core_reset`` 200 ps behind the toggle the ring takes the change as the write's completion,
+       so ERROR bit 1 stays clear. The snapshot and request toggles move on a reset in the same way.
+     - high
+     - No reset of one side moves a toggle. Both sides clear their toggles only while both domains are in reset, as at power-on.
+     - ``make handshake-checks`` (runs ``acct_done_reset`` and ``acct_done_bist``); the snapshot case is not visible at the ports
+       and has no run

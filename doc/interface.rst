@@ -534,8 +534,9 @@ Each reset acts on its own domain. No port accepts a transfer while the logic be
        replayed. An account write still busy (STATUS bit 1) when ``ring_rst_n`` falls may or may not complete, so the host writes that
        account again after the reset.
    * - ``tap_trst_n``
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A running BIST goes on and its status is kept. No BIST start is
-       replayed. ``tap_trst_n`` must be held low for at least two core cycles.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A running BIST goes on and its status is kept. A TAP reset never
+       starts BIST, and an Update-DR that it follows within a core cycle may be dropped. ``tap_trst_n`` must be held low for at least
+       two core cycles.
 
 Collisions
 ----------
