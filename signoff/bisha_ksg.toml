@@ -24,13 +24,14 @@ figure = "power_mw"
 max = 42.0
 
 # Port-level runs beyond the release 1.0 testbench, which stays unchanged: a kill
-# and release of every desk, and a BIST that takes capture pulses at its upper
-# addresses. Sign-off counts them in a normal run but not at a release.
+# and release of every desk, a BIST that takes capture pulses at its upper
+# addresses, and BIST starts met by a core reset while the TAP's request is still
+# high. Sign-off counts them in a normal run but not at a release.
 [[extra_bench]]
 top = "ksg_extra_tb"
 files = ["tb/ksg_tb_pkg.sv", "verif/ksg_extra_tb.sv"]
 inc = ["tb", "tb/models"]
-plusargs = ["+test=desk_flags", "+test=bist_capture"]
+plusargs = ["+test=desk_flags", "+test=bist_capture", "+test=bist_reset"]
 
 [files]
 synth = "build/flow/synth/bisha_ksg.v"

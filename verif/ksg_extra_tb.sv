@@ -1,4 +1,4 @@
-// Port-level runs beyond the release bench: every desk flag, and capture pulses during BIST
+// Port-level runs beyond the release bench: desk flags, capture pulses in BIST, BIST starts met by a core reset
 `timescale 1ns / 1ps
 
 module ksg_extra_tb;
@@ -212,6 +212,97 @@ module ksg_extra_tb;
     run_drain_and_count("bist_capture");
   endtask
 
+  // BIST start met by a core reset. The TAP's request stays high for a whole TCK cycle, about 20 core cycles, so a
+  // reset a few cycles after Update-DR ends while the request is still high. Neither the start nor the request may
+  // start BIST again after the reset.
+  localparam int RESET_CYCLES = 2;
+  localparam int KILL_READY_CYCLE = 258;
+  localparam int ORDER_READY_CYCLE = 259;
+  localparam int READY_WATCH = 1000;
+  localparam int STATUS_CYCLE = 300;
+  localparam int FIRST_PLACEMENT = 2;
+  localparam int LAST_PLACEMENT = 12;
+
+  // both readies in every cycle from the third edge after rst_n is sampled low, read after the bench's own monitor
+  task automatic reset_readies_watch(string label, int low_edge, int rise_edge);
+    bit kill_wrong;
+    bit order_wrong;
+    kill_wrong = 0;
+    order_wrong = 0;
+    for (int e = low_edge + 1; e <= rise_edge + KILL_READY_CYCLE + READY_WATCH; e++) begin
+      @(negedge core_clk);
+      #0.01;
+      if (cycle != e) begin
+        fail($sformatf("bist_reset: bench lost count of core cycles (%0d, expected %0d)", cycle, e));
+        return;
+      end
+      if (e < low_edge + 3) continue;
+      if (kill_ready !== (e >= rise_edge + KILL_READY_CYCLE) && !kill_wrong) begin
+        kill_wrong = 1;
+        fail($sformatf("%s: kill_ready %b in cycle P+%0d, must rise at P+%0d and stay 1", label, kill_ready, e - rise_edge,
+                       KILL_READY_CYCLE));
+      end
+      if (ord_in_ready !== (e >= rise_edge + ORDER_READY_CYCLE) && !order_wrong) begin
+        order_wrong = 1;
+        fail($sformatf("%s: ord_in_ready %b in cycle P+%0d, must rise at P+%0d and stay 1", label, ord_in_ready, e - rise_edge,
+                       ORDER_READY_CYCLE));
+      end
+    end
+  endtask
+
+  task automatic bist_reset_trial(int placement);
+    string label;
+    logic [16:0] status;
+    int low_edge;
+    int rise_edge;
+    label = $sformatf("bist_reset, reset %0d cycles after Update-DR", placement);
+    traffic_on(1, 1, 1, 1);
+    core_wait(200);
+    traffic_on(0, 0, 0, 0);
+
+    // Every release still waiting for its pass is acknowledged before the start. Its handling can lower both
+    // readies, which the bench would take for the BIST start and clear its scoreboard.
+    core_sync(1, 8000);
+
+    // mbist_start returns at the TCK edge that raises the request
+    mbist_start();
+    repeat (placement) @(posedge core_clk);
+    if (bist_seen) $display("%s: readies fell before the reset", label);
+    else $display("%s: readies did not fall before the reset", label);
+    reset_hold = RESET_CYCLES;
+    @(negedge core_clk);
+    #0.01;
+    low_edge = cycle;
+    rise_edge = low_edge + RESET_CYCLES;
+    if (rst_n !== 1'b0 || reset_edge != low_edge) fail($sformatf("%s: bench did not drop rst_n", label));
+
+    fork
+      reset_readies_watch(label, low_edge, rise_edge);
+      begin
+        while (cycle < rise_edge + STATUS_CYCLE) @(posedge core_clk);
+        mbist_status(status);
+        if (status !== 17'b0)
+          fail($sformatf("%s: MBIST_STATUS %05h, expected cleared and not running", label, status));
+      end
+    join
+    if (reset_rise_edge != rise_edge)
+      fail($sformatf("%s: rst_n rose in cycle %0d, expected %0d", label, reset_rise_edge, rise_edge));
+
+    // a restarted BIST holds the core for about 4,000 cycles, so the next trial waits it out
+    wait_live(6000);
+  endtask
+
+  task automatic run_bist_reset();
+    traffic_pools(16, 64, 16, 12, 24);
+    traffic_accounts();
+    for (int placement = FIRST_PLACEMENT; placement <= LAST_PLACEMENT; placement++) bist_reset_trial(placement);
+
+    // the account table was cleared by the resets
+    traffic_accounts();
+    traffic_phase(600);
+    run_drain_and_count("bist_reset");
+  endtask
+
   initial begin
     string test;
     int seed;
@@ -221,6 +312,7 @@ module ksg_extra_tb;
     case (test)
       "desk_flags": run_desk_flags();
       "bist_capture": run_bist_capture();
+      "bist_reset": run_bist_reset();
       default: fail($sformatf("unknown run %s", test));
     endcase
     bench_finish();
