@@ -361,3 +361,24 @@ reads the wires heavier than sign-off's; the two timers agree within 0.2 ps on t
      - 0
      - 15,343
      - SIGNOFF PASS (29 passed), 13.2 mW, IR 0.53% (VSS), own checks 8 of 8; see r11_release.rst
+   * - r12
+     - 3d9e8fa
+     - GDS, whole sign-off (peak)
+     - +81.0
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 15,306
+     - the reset handshake mends (DR-16 to DR-18), new layout from 2c5cd66; SIGNOFF PASS (28 passed, lock included),
+       40.1 mW, IR 1.99% (VSS), 111,563 placed cells; records runs/signoff.csv; see r12_handshake_mends.rst
+   * - r12
+     - ba59328
+     - GDS, whole sign-off (shift)
+     - +81.0
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 15,306
+     - SIGNOFF PASS (28 passed, lock included), 13.2 mW, IR 0.50% (VSS); records runs/signoff.csv; own checks 9 of 9; see r12_handshake_mends.rst
