@@ -5,11 +5,11 @@ Integration notes
 session, and sends one cancel for each live order under a node once that node is killed. It is a flat ASAP7 block at 1.03125 GHz
 with 14 SRAM macros, and the gateway chip places four copies of it in a row along the session crossbar.
 
-This page describes Release 1.1, commit 251b219. ``make release`` on a clean checkout of it (run r11) gives ``SIGNOFF PASS``
-under sign-off's release bars in the functional peak and in the shift workload, and the own checks pass. ``make signoff`` on
-commit 98e5926 (run r10), which has the same design inputs, passed the same way, and runs r9, r10 and r11 built the same
-routed DEF. The limits are listed under `Known limitations`_. The figures on this page come from runs r9 to r11 unless
-another run is named; where a figure of release 1.0 (commit 4fd3855, runs r7 and r8) is given, it is named so.
+This page describes the current design, release 1.1 with the reset handshake mends, and its layout of run r12, which was built
+from the RTL, constraints and flow scripts of commit 2c5cd66. Run r12 gives ``SIGNOFF PASS`` in the functional peak and in the
+shift workload, and the own checks pass; the design has not been released. The figures on this page come from run r12 unless another run is named. Release 1.1 (commit
+251b219, runs r9 to r11) carries the faults of rows DR-16 to DR-18 of :doc:`design_review`, which this design mends, and the
+figures of its layout are kept in the run records. The limits are listed under `Known limitations`_.
 
 Hand-off views
 --------------
@@ -22,11 +22,11 @@ sign-off command.
 view                       file                                                             state
 =========================  ===============================================================  ===================================
 layout                     ``bisha_ksg.gds``                                                written; routing, DRC and LVS
-                                                                                            clean (runs r10 and r11)
+                                                                                            clean (run r12)
 abstract                   ``bisha_ksg.lef``                                                written
 timing model, SS and FF    ``bisha_ksg_SS.lib``, ``bisha_ksg_FF.lib``                       written, one corner a session;
-                                                                                            compared with flat timing (r10)
-netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (r10)
+                                                                                            compared with flat timing (r12)
+netlist                    ``bisha_ksg.v``                                                  written; BIST passes on it (r12)
 parasitics                 ``bisha_ksg.spef``                                               written, one file for SS and FF
 constraints                ``bisha_ksg.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,        written
                            ``.bist.sdc``
@@ -53,21 +53,35 @@ arcs are written without derates and its setup and hold arcs with them. The top 
 5% early and late like its own cells, as a global ``set_timing_derate`` does, and must not derate its check arcs. Its inputs
 expect the top's own driver, since the model was written with no driving cell.
 
-Used that way, the model agreed with flat timing of the routed block within 1.2 ps in every port group at SS and FF on the
-layout of release 1.1 (run r10's views); the largest difference at a single port was 1.2 ps, the latest clock to output of
-``ord_out_data[29]`` at SS, the model being the later. On release 1.0's layout (runs l7 and r7) the groups agreed within 0.8
-ps and the largest single-port difference was 5.7 ps of hold slack at ``tap_tms`` at SS, which on release 1.1's layout is
-0.1 ps. On the layout of run r6, where one input buffer stood 87 um from its pin, the order and kill inputs read 6.3 ps apart,
-and on that of run r4 a model without the derate read the outputs 23 to 37 ps too early on the latest edge at SS, with 9.1 ps
-of hold in the model's favour at ``scan_in[2]`` (run record *Liberty views against flat timing*). The top should therefore
-keep about 10 ps of hold margin at the scan and TAP inputs. ``make liberty-compare`` repeats the comparison on the current
-views.
+Used that way, the model agrees with flat timing of the routed block on run r12's views (``make liberty-compare``, no
+fault at its 5 ps tolerance):
+
+====================================================================  ========  ========  ==============
+figure                                                                flat      model     difference
+====================================================================  ========  ========  ==============
+every port group at SS and FF                                                             0.7 ps at most
+largest at one port (``scan_out[15]``, latest clock to output, SS)    822.3 ps  823.6 ps  1.3 ps
+hold slack of the TAP inputs (``tap_tms``, ``tap_tdi``), SS           -15.2 ps  -15.9 ps  0.7 ps
+====================================================================  ========  ========  ==============
+
+On earlier layouts the model read 5.7 ps of hold slack apart at ``tap_tms`` (release 1.0), and a model left without the derate
+read the outputs 23 to 37 ps too early and gave 9.1 ps of hold in its favour at ``scan_in[2]`` (run r4, run record *Liberty
+views against flat timing*). The top should therefore keep about 10 ps of hold margin at the scan and TAP inputs. ``make
+liberty-compare`` repeats the comparison on the current views.
 
 The port budgets below count from the mean clock arrival at the block's registers. To turn them into delays at the block's
-pins, add that arrival. On the layout of release 1.1 (run r10's views) it was 399.9 ps (SS) and 216.6 ps (FF) for
-``core_clk``, 245.5 and 135.7 ps for ``ring_clk``, and 126.8 and 69.4 ps for ``tap_tck``. For example, an ``ord_in_*`` input
-with 390 ps of budget at SS may arrive at the pin up to 789.9 ps after the ``core_clk`` edge at the pin. Release 1.0's layout
-had 344.2 and 185.3 ps for ``core_clk``.
+pins, add that arrival:
+
+============  ========  ========
+clock         SS        FF
+============  ========  ========
+``core_clk``  383.2 ps  207.0 ps
+``ring_clk``  232.9 ps  128.9 ps
+``tap_tck``   138.1 ps  77.1 ps
+============  ========  ========
+
+For example, an ``ord_in_*`` input with 390 ps of budget at SS may arrive at the pin up to 773.2 ps after the ``core_clk`` edge
+at the pin.
 
 Outline and pins
 ----------------
@@ -86,9 +100,9 @@ north  M5     the four clocks, the three resets, ``test_mode``, ``scan_en``, ``s
               0.48 um apart in the middle of the edge
 =====  =====  ==============================================================================================================
 
-The crossbar pins are spread evenly and each is put on the nearest M5 track (48 nm pitch), so neighbours are 0.432 um apart
-and 0.48 um at 50 places (layouts of runs r4, l5 and r7). On the south edge every bus runs from bit 0 in the west upwards,
-in these groups:
+The crossbar pins are spread evenly and each is put on the nearest M5 track (48 nm pitch), so neighbours are 0.432 um apart and
+0.48 um at 50 places (run r12's pin order file, as on the layouts of runs r4, l5 and r7). On the south edge every bus runs from
+bit 0 in the west upwards, in these groups:
 
 ==============================================================================================  =====  ====================
 pins, west to east                                                                              count  lies below
@@ -129,10 +143,23 @@ together. A clock mux may change its select only while both of its clocks are lo
 ``core_clk``, ``ring_clk`` and ``scan_clk`` are all low. Shift leaves arbitrary state in every flop, so a core and a ring reset
 must follow a return to functional mode.
 
-In release 1.1 the ``core_clk`` trees reach the register clock pins of the four groups between 337 and 466 ps after the pin at
-SS (84 to 94 ps of skew within a group) and between 184 and 254 ps at FF (46 to 49 ps), 400 ps on average at SS (run r9).
-176 of the tree's branches run through clock gates, whose clock pins see the edge 60 to 200 ps before the flops behind them.
-The Liberty views carry these latencies in their arcs, so the top balances its own tree to the block's clock pin alone.
+The ``core_clk`` trees reach the flops of the four groups at the times below after the edge at the block's clock pin. Each
+range runs from the earliest early to the latest late arrival, both with the 5% derates. The figures come from static timing
+of run r12's routed netlist with its SPEF in the functional mode, and the flow's own clock report of the run agrees within
+0.7 ps. On average the edge reaches a flop 383 ps after the pin at SS.
+
+=====  =================  =======  =================  =======
+group  SS                 SS skew  FF                 FF skew
+=====  =================  =======  =================  =======
+0      302.3 to 393.2 ps  90.8 ps  165.0 to 212.4 ps  47.5 ps
+1      355.6 to 443.1 ps  87.5 ps  190.2 to 235.8 ps  45.6 ps
+2      358.2 to 448.8 ps  90.5 ps  198.5 to 246.9 ps  48.4 ps
+3      342.3 to 429.8 ps  87.6 ps  186.1 to 233.3 ps  47.1 ps
+=====  =================  =======  =================  =======
+
+176 of the tree's branches run through clock gates, whose clock pins see the edge 57 to 149 ps (SS) and 30 to 85 ps (FF)
+before the flops behind them. The Liberty views carry these latencies in their arcs, so the top balances its own tree to the
+block's clock pin alone.
 
 Resets
 ------
@@ -142,10 +169,11 @@ at least two core cycles, ``ring_rst_n`` for at least two ring cycles and ``tap_
 pins carry no port budget. Inside the block each is bounded to its synchronizer by one period of its own clock.
 
 ``rst_n`` clears the core. Its outputs go quiet from the third edge after the pin is sampled low, and ``ord_in_ready`` and
-``kill_ready`` stay 0 until the tables have been cleared, about 260 core cycles after the release. Retires and credits are
-ignored meanwhile, and every credit counter starts again at 0, so the exchange side must send its credits again after a core
-reset. ``ring_rst_n`` clears only the ring node, and ``tap_trst_n`` only the TAP. The full effect of each reset is specified in
-:doc:`interface`, section "Resets".
+``kill_ready`` stay 0 until the account table and symbol flags have been cleared. Counting from the first edge *P* that samples
+``rst_n`` high, ``kill_ready`` is 1 from cycle *P+258* and ``ord_in_ready`` from cycle *P+259*. Retires and credits are ignored
+until the cycle before the one in which ``kill_ready`` is first 1, and every credit counter starts again at 0, so the exchange
+side must send its credits again after a core reset. ``ring_rst_n`` clears only the ring node, and ``tap_trst_n`` only the TAP.
+The full effect of each reset is specified in :doc:`interface`, section "Resets".
 
 Port timing budgets
 -------------------
@@ -196,15 +224,15 @@ checkerboard. Each bump column has two bundles of three 2 um M9 straps on a 4.4 
 bump centre and VSS 7 um east, so every bump lands on a bundle of its own net. The bumps that land on the block are listed in
 ``signoff/bumps.toml``, which ``make bumps`` regenerates from the floorplan. The specification allows a static drop of 3% of the
 supply at 1.25 times each workload's power, which is 2.4% at the measured power, the figure that sign-off checks. The estimate
-in :doc:`floorplan` (section "Power grid") was about 1.4%. Release 1.1, with its clock gates, measured 40.2 mW in the functional
-peak and 13.2 mW in shift (runs r9 and r10, one layout), and a static drop of 1.33% (VDD) and 2.00% (VSS) in the peak and 0.45%
-and 0.53% in shift. Release 1.0 measured 54.4 mW and 22.7 mW (run r7). These figures rest on the stated macro powers. A chip
-with four copies should budget about 161 mW for them in the functional peak.
+in :doc:`floorplan` (section "Power grid") was about 1.4%. The current design measured 40.1 mW in the functional peak
+and 13.2 mW in shift (run r12), and a static drop of 1.30% (VDD) and 1.99% (VSS) in the peak and 0.41% and
+0.50% in shift. Release 1.0, without clock gates, measured 54.4 mW and 22.7 mW (run r7). These figures rest on the stated
+macro powers. A chip with four copies should budget about 160 mW for them in the functional peak.
 
-In the functional peak the registers draw 4.7 mW, the clock trees 3.8 mW, the combinational cells 2.3 mW and the 176 gates
-0.06 mW (run r9, ``scripts/power_classes.py``). A workload whose orders spread over more of the live-order table opens more of
-the bank gates, so the peak figure holds for the specification's workload and can be higher under traffic that touches many
-row groups in every cycle.
+In the functional peak the registers draw 4.6 mW, the clock trees 3.6 mW, the combinational cells 2.2 mW, the 5,175 hold buffers
+0.19 mW and the 176 gates 0.06 mW (run r12, ``scripts/power_classes.py``). A workload whose orders spread over more of the
+live-order table opens more of the bank gates, so the peak figure holds for the specification's workload and can be higher under
+traffic that touches many row groups in every cycle.
 
 Scan
 ----
@@ -219,12 +247,13 @@ period before and after the change. A delayed shift edge still in a line would o
 ``scan_en``, whose buffer tree sign-off does not time, needed up to 2.41 ns at SS to reach every scan flop on the layout of run
 r4. The full protocol and its margins are in :doc:`ring_and_test`, section "Scan protocol".
 
-Release 1.1 has 176 clock gates (:doc:`specification`, section "Clock gating"), each an ``ICGx1`` whose test enable is
+The design has 176 clock gates (:doc:`specification`, section "Clock gating"), each an ``ICGx1`` whose test enable is
 ``scan_en``. In shift every gate passes the clock, so the chains, their lengths and the shift power are those of release 1.0,
 and the flops behind a gate belong to their group's chains like any other. In capture the functional enables decide, so a
-pattern captures into a gated flop only if its gate's enable is 1 in that cycle, and ATPG must model the gates (an
-integrated clock gate with its latch). The gates' test enables hang on the ``scan_en`` tree with the scan flops' SE pins,
-15,624 pins in all, and the own check of the group offsets times them against the protocol's next edge.
+pattern captures into a gated flop only if its gate's enable is 1 in that cycle, and ATPG must model the gates (an integrated
+clock gate with its latch). The gates' test enables hang on the ``scan_en`` tree with the scan flops' SE pins, 15,622 pins in
+all on the layout of run r12 (the SE pins of 15,446 scan flops and the 176 gates' test enables), besides the bypass selects of
+the three delay lines. The own check of the group offsets times them against the protocol's next edge.
 
 Memory BIST
 -----------
@@ -235,17 +264,16 @@ reads the fail bits. The instruction codes and the status layout are in :doc:`in
 uses the functional clocking, so ``core_clk`` must run and ``rst_n`` must be high. It ends within 4,000 core cycles, and the core
 then restarts as after a core reset, so the exchange side must send its credits again here too.
 
-The bench's ``bist`` run passes on the routed netlists of runs r4, l5, r6 and l7 (release 1.0, the same layout as r7) and r10
-(release 1.1, the same layout as r9 and r11) (``make bist-netlist``, run record *Memory BIST on the routed netlist*, and the
-record of run r10). The ready outputs fell at the start and rose again after the
-restart 2,819 core cycles later, and a stuck bit put into cancel queue 2 was reported in its fail bit.
+The bench's ``bist`` run passes on the routed netlist of run r12 (``make bist-netlist``). The ready outputs fall at the start
+and rise again after the restart 2,819 core cycles later. A stuck bit put into cancel queue 2 was reported in its fail bit on
+the netlist of run r4 (run record *Memory BIST on the routed netlist*), and that case was not repeated on run r12.
 
 Shift-group offsets
 -------------------
 
-The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges of
-successive groups must be at least 300 ps apart at the group flops. The ring root is fed from group 3's line and counts with group 3.
-The figures below come from shift-mode timing of the routed layout of release 1.1 (run r10's views) with extracted parasitics and the 5%
+The offset of a group is the delay of its shift edge at its flops after that of group 0, with ``scan_en`` at 1. The shift edges
+of successive groups must be at least 300 ps apart at the group flops. The ring root is fed from group 3's line and counts with
+group 3. The figures below come from shift-mode timing of the routed layout of run r12 with extracted parasitics and the 5%
 derates, as ``make views`` writes them into ``bisha_ksg.offsets_SS.txt`` and ``bisha_ksg.offsets_FF.txt`` with each group's
 earliest and latest edge. Each is the earliest edge at a flop of the group less the latest edge at a flop of the group before.
 The own check of the same name (``make own-checks``) judges the same figures.
@@ -254,26 +282,28 @@ The own check of the same name (``make own-checks``) judges the same figures.
 group      line stages  ports                                       offset, FF       offset, SS
 =========  ===========  ==========================================  ===============  ===============
 0          none         ``ord_in_*``, ``ord_out_*``, chains 0 to 3  reference        reference
-1          12           chains 4 to 7                               404.1 ps         817.3 ps
-2          26           ``kill_*``, chains 8 to 11                  356.8 ps         695.9 ps
-3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    329.5 ps         646.7 ps
+1          12           chains 4 to 7                               419.0 ps         851.6 ps
+2          26           ``kill_*``, chains 8 to 11                  379.4 ps         738.3 ps
+3          43           ``ret_*``, ``cxl_*``, ``ring_*``, chains    308.9 ps         612.7 ps
                         12 to 15
 =========  ===========  ==========================================  ===============  ===============
 
-On release 1.0's layout (run r7) the smallest offsets were 355.4 ps at FF and 682.8 ps at SS, both at group 3.
+At FF, group 3 clears the 300 ps by 8.9 ps, against 29.5 ps on release 1.1's layout (run r10).
 
 Known limitations
 -----------------
 
 * Synthesis gave about twice the estimated 50,000 cells. Most of the excess is the state of 2,048 handles in flops, and the
   outline is larger than first estimated in both directions.
-* Four of 30 drawn mutants survive the release 1.0 bench, which is what sign-off counts at a release (the bar is 26 caught):
-  the group 1 bypass select, which only a simulation with cell delays could see, a completion end during initialization,
-  which a proof answers, and a desk flag and a BIST status enable that the extra bench of release 1.1 catches.
-* In shift, group 3's last delayed falling edge reaches its bypass 225.4 ps (SS, layout of release 1.1) before the point where the
-  test protocol changes ``scan_en``, against a derived need of 50 ps. Sign-off holds ``scan_en`` by case analysis in every mode,
-  so its tree is timed only by the own check of the group offsets. On the layout of release 1.1 that check left 4,600.3 ps at SS, a
-  margin that rests on the protocol's second dead cycle.
+* Four of 30 drawn mutants survive the release 1.0 bench, which is what sign-off counts at a release (the bar is 26 caught).
+  The extra bench catches two of them. The other two are the group 1 bypass select, which only a simulation with cell delays
+  could see, and a completion end during initialization, which a proof answers (run r12).
+* At FF the shift edges of groups 2 and 3 are 308.9 ps apart at their flops, 8.9 ps over the 300 ps that the specification
+  asks (run r12). A layout change that moves group 3's tree can take this margin.
+* In shift, group 3's last delayed falling edge reaches its bypass 220.5 ps (SS, run r12) before the point where the test
+  protocol changes ``scan_en``, against a derived need of 50 ps. Sign-off holds ``scan_en`` by case analysis in every mode, so
+  its tree is timed only by the own check of the group offsets. On run r12 that check left 4,601.1 ps at SS, a margin that
+  rests on the protocol's second dead cycle.
 * Each account or symbol command, each release completion at those levels and each account write from the ring holds off orders
   for three cycles.
 * When a pass ends with several waiting releases, ``kill_ready`` stays low while they complete, up to six cycles each.
