@@ -25,7 +25,8 @@ buildable from that commit.
 ## Targets and measured results
 
 Figures of the current design are from run r12 (the flow and views of `make views` in the project's checkout, then `signoff
-run signoff/bisha_ksg.toml --record` in both workloads on a clean clone beside it, the own checks, BIST on the final netlist and
+run signoff/bisha_ksg.toml --record` in both workloads on clean clones of commits 3d9e8fa (peak) and ba59328 (shift) beside
+it, the own checks, BIST on the final netlist and
 the Liberty comparison; runs/r12_handshake_mends.rst). Release 1.1's are from run r11. runs/ has the table of runs and a record
 of each.
 
