@@ -25,10 +25,9 @@ buildable from that commit.
 ## Targets and measured results
 
 Figures of the current design are from run r12 (the flow and views of `make views` in the project's checkout, then `signoff
-run signoff/bisha_ksg.toml --record` in both workloads on clean clones of commits 3d9e8fa (peak) and ba59328 (shift) beside
-it, the own checks, BIST on the final netlist and
-the Liberty comparison; runs/r12_handshake_mends.rst). Release 1.1's are from run r11. runs/ has the table of runs and a record
-of each.
+run signoff/bisha_ksg.toml --record` in both workloads on a clean clone beside it at commit 3d9e8fa (peak), brought to ba59328
+for the shift run, the own checks, BIST on the final netlist and the Liberty comparison; runs/r12_handshake_mends.rst).
+Release 1.1's are from run r11. runs/ has the table of runs and a record of each.
 
 | target | limit | current design (r12) | release 1.1 (r11) | state |
 |---|---|---|---|---|
