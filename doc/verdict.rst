@@ -106,8 +106,8 @@ Commands
 A command goes from the pins into a pin register, and from there into a two-entry queue at the next edge. The head of the
 queue is decoded while the manager is idle. ``kill_ready`` is a register. It falls at the edge of every transfer and is 1
 again once, after the current edge, the manager is idle, the queue is empty, a sweep record is free and neither a release
-completion nor a ring account write is pending. With nothing else pending, that is the cycle of the acknowledgement, so the
-manager takes one command at a time.
+completion nor a ring account write is pending. With nothing else pending, that is the cycle of the acknowledgement, or
+cycle *c+3* for a release that waits for a sweep, where *c* is the transfer edge. The manager takes one command at a time.
 
 The manager handles one job at a time. A command taken from the queue goes first. Release completions (oldest record
 first) and ring account writes follow, and they wait one more cycle while a command sits in the pin register. As ready is
